@@ -1,0 +1,155 @@
+Marlin-SLE plan review
+======================
+
+The plan was reviewed twice before the RTL was written, by reviewers who had only the requirements
+and the plan. Each finding below was worked through a concrete case, and the fix went into the
+specification. The last column names the bench run (by its plusargs) or the flow run that shows the
+fix. A finding whose run has not been made yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The update pass started late in the next sweep and ran past it, so at L = 1,024, a = 64 and
+       back-to-back triggers two passes met on the correction banks.
+     - serious
+     - One pass of 1,024 steps, step q folding history point (q + a) mod 1024. The pipeline fills
+       ahead, and the correction write of step q lands in drive cycle L − 1024 + q of the next sweep.
+     - bench runs test=workload and test=sched (L = 1,024, 1,500, 4,096, a = 0 and 127), with the RTL
+       assertions on write after read and same-word access
+   * - R2
+     - After a lane reset mid-sweep, deskew popped the lanes 9 samples apart and stayed paired to the
+       wrong sweep.
+     - serious
+     - A fixed window after the first marker at a head. A missing marker, a mismatch, an overflow or a
+       lane reset loses alignment, flushes all four buffers and aborts the collection.
+     - bench run test=resets
+   * - R3
+     - A one-sided reset of the register port replayed the last write or acknowledged nothing.
+     - serious
+     - Both reset states cross, cfg holds a request while the core is in reset, and each side loads
+       its last-seen toggle from the other side when its reset ends.
+     - bench run test=resets
+   * - R4
+     - A lane write pointer cleared by a lane reset alone could be sampled half-cleared by the core,
+       which then popped old words into a valid sweep.
+     - serious
+     - Pointers move one Gray step at a time while the other side is live and clear only with both
+       sides in reset. The read side drains the buffer.
+     - bench runs test=resets and test=deskew
+   * - R5
+     - A sweep length written mid-sweep moved the point rate under a running update.
+     - serious
+     - Shadow registers at the trigger, the marker and the pass start. L and a only while stopped.
+     - bench run test=regport
+   * - R6
+     - Stop, load tables and restart ran the pending update on an error measured under the old table.
+     - serious
+     - A stop, a core reset or a table write cancels every pending pass, and the start window reloads
+       at start.
+     - bench run test=regport
+   * - R7
+     - The core tree's farthest sinks were 3.7 to 4.7 mm from the root.
+     - serious
+     - Front-end core logic fenced to x 250 to 810, y 430 to 1,460, and a placed trunk.
+     - not run yet, the first clock tree run
+   * - R8
+     - Column c3 ended 0.9 um from the core's east edge, leaving no rows for port 1's right-edge pins.
+     - serious
+     - The array moved 40 um west.
+     - floorplan check in CI
+   * - R9
+     - Seven of the nine port-1 address bits of each correction and base bank are on the right and
+       bottom edges.
+     - minor
+     - Driver rows at those pins, the 0.04 ns slew limit listed as a macro pin limit.
+     - placement run
+   * - R10
+     - 16-entry buffers left 2 to 5 entries for phase wander at 6 cycles of skew.
+     - minor
+     - 32 entries with 6-bit Gray pointers.
+     - bench run test=deskew
+   * - R11
+     - Eight tables of 512 words filled the 12-bit address space.
+     - minor
+     - Indirect table access through TABLE_SELECT, TABLE_INDEX and TABLE_DATA.
+     - bench run test=regport
+   * - R12
+     - Clock gates were tied to fixed windows shorter than the work they gate.
+     - minor
+     - Gate enables follow busy signals.
+     - not run yet, gate-level simulation of the workload
+   * - R13
+     - The trigger-to-drive count left no register for the final add.
+     - minor
+     - 8 stages counted in the specification, one under the budget.
+     - bench run test=workload, trigger_to_drive_cycles
+   * - R14
+     - Measuring deskew latency from the last lane made it vary by the skew.
+     - minor
+     - Release a fixed time after the first marker, measured from the first lane to carry it.
+     - bench run test=deskew, deskew_latency_spread_cycles
+   * - R15
+     - The coordinates gave 45.7% utilization, and row R2 overlapped channel A.
+     - minor
+     - Die and core stated apart, utilization redone from the first netlist.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At L = 1,024 with back-to-back triggers and a late marker, the unwrap still writes error bank k
+       on port 0 when pass k starts reading it on port 0, so accesses collide for over 100 cycles.
+     - serious
+     - The update reads the error banks through port 1. Port 0 is left to the unwrap and table access.
+     - bench runs test=workload (marker delay 100) and test=sched (delays 40 and 128)
+   * - S2
+     - A flush could not empty buffers that lanes kept writing, so after a failed window every lane
+       kept 9 extra words and the next alignment came late, and after an overflow never.
+     - serious
+     - Deskew asks every lane to hold while it flushes and drains the buffers to empty before it
+       searches again.
+     - bench runs test=deskew and test=resets
+   * - S3
+     - A core reset during a register access left the port waiting for an acknowledge forever.
+     - serious
+     - cfg completes a handed-over request as aborted (acknowledge, rdata 0) when it sees the core in
+       reset, and ignores the ack toggle until the core is out of reset.
+     - bench run test=resets
+   * - S4
+     - Changing a while running made a pass skip and repeat history points and collide on the history
+       banks.
+     - serious
+     - a is accepted only while stopped. Taps, α and γ are copied when a pass issues step 0.
+     - bench run test=regport
+   * - S5
+     - An alignment loss near a sweep boundary damaged two sweeps but marked one, and a pass then
+       waited for points that never came, so learning stopped.
+     - serious
+     - Each error bank keeps its own point count and abort flag. Alignment loss aborts the running
+       collection, and a sweep whose marker misses its 192-cycle deadline is aborted with no points.
+     - bench run test=resets
+   * - S6
+     - The trunk's near taps arrive 1.5 ns before the far ones, against a skew limit of 0.7 ns.
+     - serious
+     - Matched delay at the near taps and one leaf delay target, checked at both corners.
+     - not run yet, the first clock tree run

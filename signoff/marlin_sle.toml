@@ -1,0 +1,27 @@
+include = "signoff/marlin_sle.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/marlin_sle/1_synth.v"
+odb = "build/marlin_sle/final.odb"
+gds = "build/marlin_sle/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# Scan flops, chains and ports come from the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 13 chains stitched after placement"
