@@ -350,9 +350,11 @@ pipeline that issues a step only in a cycle whose parity matches its point's, wi
 between read and write, so they never meet on one bank either. The update reads the error bank
 through port 1, and port 0 is left to the unwrap's writes and to table access.
 
-Issue runs ahead of the writes by up to 32 steps, which lets the pipeline fill before sweep k+1
-starts when triggers come back to back. A stop, a core reset or a table write cancels every pending
-pass, including steps already issued. The status pin ``status[5]`` (UPDATE_WRITING) is high in every
+A step issues only while fewer than 32 issued steps are waiting for their correction write, over all
+passes. Issue therefore runs up to 32 steps ahead of the writes, which lets the pipeline fill before
+sweep k+1 starts when triggers come back to back. A stop, a core reset or a table write cancels every
+pending pass. Steps already issued keep the history that they wrote, and their correction writes are
+dropped, so a pass that is cancelled before its sweep has written the history of its first 32 steps. The status pin ``status[5]`` (UPDATE_WRITING) is high in every
 cycle with a correction write.
 
 Synthesizer
