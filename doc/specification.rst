@@ -559,6 +559,15 @@ cfg_ack and cfg_rdata = 0, and ignores the ack toggle until the core is out of r
 completed this way may or may not have taken effect, which matters only for tables since the core
 reset clears every register.
 
+A cleared toggle must not reach a core that has already left reset, or the core would run it as a
+new request. So the cfg side clears its toggle only after 5 edges of its own reset, and the core
+clears its ack toggle only after 8 edges of its own. The cfg side also sends a resetting flag, which
+rises 3 edges into a cfg reset and falls 2 edges before the port may take a new request, and the
+core ignores the request toggle while the flag is set. A request taken before a cfg reset reaches the
+core ahead of the flag and is still carried out. After a cfg reset the port takes a request 3
+cycles after its own reset synchronizer releases, and a request held from the first cycle is served
+then.
+
 Modes and scan
 --------------
 
@@ -590,6 +599,9 @@ Clock gates follow busy signals:
    * - u_gate_regs
      - configuration registers
      - a register write
+
+Every gate is also open while the core is in reset, so that the gated registers take their reset
+values even when the clock gate's enable register is itself in reset.
 
 Floorplan
 ---------
