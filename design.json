@@ -39,14 +39,14 @@
     "files": ["tb/tb_marlin_sle_pkg.sv", "tb/tb_marlin_sle.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 15,
+    "seconds": 8,
     "plusargs": [
       "+test=workload +case=workload",
       "+test=deskew",
       "+test=sched +case=sched_1500_a127 +skew_floor=1 +shadow",
       "+test=sched +case=sched_4096_a0",
-      "+test=sched +case=sched_1024_a127 +restart",
-      "+test=sched +case=short",
+      "+test=sched +case=sched_1024_a127 +restart=stop",
+      "+test=sched +case=short +restart=reset",
       "+test=resets",
       "+test=regport"
     ]

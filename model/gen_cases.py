@@ -186,14 +186,14 @@ def build_cases():
 
     cases.append(Case(
         name="workload", length=1024, sweeps=8, advance=16, marker_delay=100,
-        alpha=0xC000, gamma=400, taps=[-1024, 4608, 9216, 4608, -1024],
+        alpha=0xC000, gamma=400, taps=[4096, 8192, 4096],
         plant=Plant(seed=11, rate_center=8000.0, rate_slope=8000.0,
                     rate_curve=270.0, rate_cubic=-420.0, direction=1),
         gain_error=(1.01, 0.99, 1.0, 1.0)))
 
     cases.append(Case(
         name="sched_1500_a127", length=1500, sweeps=4, advance=127, marker_delay=40,
-        alpha=0x8000, gamma=500, taps=[2048, 6144, 8192, 6144, 2048],
+        alpha=0x8000, gamma=500, taps=[6144, 12288, 6144],
         plant=Plant(seed=23, rate_center=-9000.0, rate_slope=7000.0,
                     rate_curve=-280.0, rate_cubic=360.0, direction=1,
                     offsets=(-210.0, 130.0, 40.0, 75.0)),
@@ -203,7 +203,7 @@ def build_cases():
     # so does the ideal-increment accumulator.
     cases.append(Case(
         name="sched_4096_a0", length=4096, sweeps=3, advance=0, marker_delay=128,
-        alpha=0xFFFF, gamma=-300, taps=[1024, 4096, 6144, 4096, 1024],
+        alpha=0xFFFF, gamma=-300, taps=[4096, 8192, 4096],
         plant=Plant(seed=37, rate_center=32000.0, rate_slope=17000.0,
                     rate_curve=60.0, rate_cubic=-88.0, direction=-1),
         drive_start=-0.72, drive_end=0.72))
@@ -215,7 +215,7 @@ def build_cases():
     # the drive.
     case = Case(
         name="sched_1024_a127", length=1024, sweeps=4, advance=127, marker_delay=128,
-        alpha=0xF000, gamma=400, taps=[-2048, 8192, 12288, 8192, -2048],
+        alpha=0xF000, gamma=400, taps=[6144, 12288, 6144],
         plant=Plant(seed=53, rate_center=7000.0, rate_slope=9000.0,
                     rate_curve=-320.0, rate_cubic=480.0, direction=1),
         drive_start=0.7, drive_end=-0.7)
@@ -233,7 +233,7 @@ def build_cases():
     stale = scattered(61, model.BANK_WORDS, 0, 0xFFFFFFFF)
     cases.append(Case(
         name="short", length=1024, sweeps=3, advance=16, marker_delay=77,
-        alpha=0xC000, gamma=600, taps=[-1024, 4608, 9216, 4608, -1024],
+        alpha=0xC000, gamma=600, taps=[4096, 8192, 4096],
         plant=Plant(seed=71, rate_center=8000.0, rate_slope=8000.0,
                     rate_curve=270.0, rate_cubic=-420.0, direction=1,
                     valid_samples={1: short_cut}),

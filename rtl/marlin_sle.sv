@@ -3,7 +3,7 @@
 // engine unit and table access from the registers, and table access wins because the registers
 // accept it only while the engine is stopped.
 module marlin_sle #(
-  parameter int FILTER_TAPS = 5
+  parameter int FILTER_TAPS = 3
 ) (
   input  logic        lane0_clk,
   input  logic        lane0_rst_n,

@@ -2,7 +2,7 @@
 //
 // The vector is first folded into the right half-plane, starting the angle at
 // half a turn when I is negative, and then rotated onto the x axis by 16
-// micro-rotations, two per register stage. The last stage applies iteration 15
+// micro-rotations, one per register stage. The last stage applies iteration 15
 // to the angle alone, since x and y are not needed after it, together with the
 // rounding offset.
 module sle_cordic (
@@ -18,7 +18,7 @@ module sle_cordic (
   output logic        busy
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 17;
 
   typedef struct packed {
     logic signed [20:0] x;
@@ -83,11 +83,11 @@ module sle_cordic (
     end
   end
 
-  // Micro-rotations, two per stage
+  // Micro-rotations, one per stage
   always_comb begin
-    stage_next[1] = rotate(fold, 0);
+    stage_next[1] = fold;
     for (int s = 2; s < STAGES; s++) begin
-      stage_next[s] = rotate(rotate(stage_q[s-1], 2*s - 3), 2*s - 2);
+      stage_next[s] = rotate(stage_q[s-1], s - 2);
     end
   end
 
