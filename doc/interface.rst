@@ -151,7 +151,8 @@ That is 257 pins. scan_en, test_mode and scan_in are 0 in functional use.
 Status pins
 -----------
 
-All status bits are registered on core_clk and are 0 while the core is in reset.
+All status bits are registered on core_clk and are 0 while the core is in reset. The event bits
+(MARKER, UPDATE_WRITING and PASS_DONE) therefore reach the pins one cycle after their event.
 
 .. list-table:: status[7:0]
    :header-rows: 1
@@ -355,7 +356,8 @@ Requests that meet on one resource
      - refused, ACCESS_REFUSED
    * - Trigger while stopped, before the start window is loaded, or within L cycles of the last
        accepted trigger
-     - refused, TRIG_REFUSED, no sweep
+     - refused, TRIG_REFUSED, no sweep. The L cycles count from the last accepted trigger across a
+       stop and start too.
    * - Gain, offset, tap, α, γ, d0 or d1 written while running
      - accepted, used from the next shadow copy
    * - Stop during a sweep
