@@ -653,7 +653,9 @@ module marlin_sle #(
     .p1_rdata  (err1_p1_rdata)
   );
 
-  sle_sram u_hist_even (
+  sle_sram #(
+    .READ_PORT1 (1'b0)
+  ) u_hist_even (
     .clk       (core_clk),
     .test_mode (test_mode),
     .p0_en     (bank_en[BANK_HIST_EVEN]),
@@ -666,7 +668,9 @@ module marlin_sle #(
     .p1_rdata  (hist_even_p1_rdata)
   );
 
-  sle_sram u_hist_odd (
+  sle_sram #(
+    .READ_PORT1 (1'b0)
+  ) u_hist_odd (
     .clk       (core_clk),
     .test_mode (test_mode),
     .p0_en     (bank_en[BANK_HIST_ODD]),

@@ -4,7 +4,9 @@
 // edge, so we capture it at that rising edge into flops placed at the pins. A
 // request at edge t therefore gives data after edge t+1, held until the next
 // read on that port completes. test_mode deselects both ports.
-module sle_sram (
+module sle_sram #(
+  parameter bit READ_PORT1 = 1'b1
+) (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        p0_en,
@@ -22,12 +24,10 @@ module sle_sram (
   logic [31:0] p0_dout;
   logic [31:0] p1_dout;
   logic        p0_read_q;
-  logic        p1_read_q;
   logic [31:0] p0_capture_q;
-  logic [31:0] p1_capture_q;
 
   assign p0_select = p0_en & ~test_mode;
-  assign p1_select = p1_en & ~test_mode;
+  assign p1_select = READ_PORT1 & p1_en & ~test_mode;
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
@@ -43,24 +43,43 @@ module sle_sram (
     .dout1  (p1_dout)
   );
 
-  // Read flags
+  // Port 0 capture
   always_ff @(posedge clk) begin
     p0_read_q <= p0_select & ~p0_we;
-    p1_read_q <= p1_select;
   end
 
-  // Capture
   always_ff @(posedge clk) begin
     if (p0_read_q) begin
       p0_capture_q <= p0_dout;
     end
-    if (p1_read_q) begin
-      p1_capture_q <= p1_dout;
-    end
   end
 
   assign p0_rdata = p0_capture_q;
-  assign p1_rdata = p1_capture_q;
+
+  // Port 1 capture, left out where nothing reads port 1, so that its dout pins carry no load
+  if (READ_PORT1) begin : g_port1
+    logic        p1_read_q;
+    logic [31:0] p1_capture_q;
+
+    always_ff @(posedge clk) begin
+      p1_read_q <= p1_select;
+    end
+
+    always_ff @(posedge clk) begin
+      if (p1_read_q) begin
+        p1_capture_q <= p1_dout;
+      end
+    end
+
+    assign p1_rdata = p1_capture_q;
+  end else begin : g_no_port1
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] unused_dout;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_dout = p1_dout;
+    assign p1_rdata    = '0;
+  end
 
   // A port 1 read of the word that port 0 writes in the same cycle returns
   // undefined data from the macro.

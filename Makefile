@@ -1,0 +1,125 @@
+BUILD ?= build/marlin_sle
+THREADS ?= 8
+DESIGN ?= design.json
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+SRAM_MASTER := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SETTINGS := flow/settings.tcl
+
+export BUILD THREADS DESIGN
+export TMPDIR := /tmp
+
+# Runs one stage, logging to $(BUILD)/STAGE.log and adding its time and peak memory to $(BUILD)/times.txt
+define run_stage
+	@mkdir -p $(BUILD)
+	@echo "== $(1)"
+	@/usr/bin/time -f "$(1) %e s %M kB" -a -o $(BUILD)/times.txt $(2) > $(BUILD)/$(1).log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1).log; exit 1; }
+endef
+RUN_OPENROAD = $(OPENROAD) -no_init -exit -threads $(THREADS)
+
+.PHONY: synth floorplan pdn tap scan_swap global_place scan_stitch place
+.PHONY: ci-place check-floorplan test-check-floorplan clean-flow
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+tap: $(BUILD)/4_tap.odb
+scan_swap: $(BUILD)/5_scan_swap.odb
+global_place: $(BUILD)/6_global_place.odb
+scan_stitch: $(BUILD)/7_scan_stitch.odb
+place: $(BUILD)/8_place.odb
+
+# Run-time SRAM views, one per corner, without the macro's 0.04 ns pin slew limit
+$(BUILD)/lib/$(SRAM_MASTER)_%.lib: $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' -e '1s/^library *(\([A-Za-z0-9_]*\))/library (\1_$*)/' $< > $@
+
+SRAM_VIEWS := $(BUILD)/lib/$(SRAM_MASTER)_slow.lib $(BUILD)/lib/$(SRAM_MASTER)_fast.lib
+
+$(BUILD)/1_synth.v: flow/synth.tcl $(DESIGN) $(RTL)
+	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS)
+	$(call run_stage,2_floorplan,$(RUN_OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+	$(call run_stage,3_pdn,$(RUN_OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/4_tap.odb: $(BUILD)/3_pdn.odb flow/tap.tcl
+	$(call run_stage,4_tap,$(RUN_OPENROAD) flow/tap.tcl)
+
+$(BUILD)/5_scan_swap.odb: $(BUILD)/4_tap.odb flow/scan_swap.tcl
+	$(call run_stage,5_scan_swap,$(RUN_OPENROAD) flow/scan_swap.tcl)
+
+$(BUILD)/6_global_place.odb: $(BUILD)/5_scan_swap.odb flow/global_place.tcl $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,6_global_place,$(RUN_OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/7_scan_stitch.odb: $(BUILD)/6_global_place.odb flow/scan_stitch.tcl $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,7_scan_stitch,$(RUN_OPENROAD) flow/scan_stitch.tcl)
+
+$(BUILD)/8_place.odb: $(BUILD)/7_scan_stitch.odb flow/place.tcl $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,8_place,$(RUN_OPENROAD) flow/place.tcl)
+
+# CI: the flow through global placement and chain stitching, then its constraint, supply,
+# floorplan and scan checks. An SDC name that matches nothing shows as an STA warning in the log.
+ci-place: $(BUILD)/7_scan_stitch.odb check-floorplan test-check-floorplan
+	$(call run_stage,ci_func,env MODE=func $(RUN_OPENROAD) flow/ci_checks.tcl)
+	$(call run_stage,ci_shift,env MODE=shift $(RUN_OPENROAD) flow/ci_checks.tcl)
+	@! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD)/ci_func.log $(BUILD)/ci_shift.log \
+		|| { echo "a constraint matches nothing"; exit 1; }
+	@echo "ci-place passed"
+
+# Utilization is defined on the floorplan with scan flip-flops, before placement adds buffers, and
+# chains exist once stitched
+check-floorplan: $(BUILD)/7_scan_stitch.odb flow/check_floorplan.tcl
+	$(call run_stage,check_floorplan,env CHECK_DESIGN=$(BUILD)/5_scan_swap.odb \
+		CHECK_SECTIONS="settings utilization keepout pins macros layers" $(RUN_OPENROAD) flow/check_floorplan.tcl)
+	@tail -1 $(BUILD)/check_floorplan.log
+	$(call run_stage,check_placed,env CHECK_DESIGN=$(BUILD)/7_scan_stitch.odb \
+		CHECK_SECTIONS="keepout pins macros chains layers" $(RUN_OPENROAD) flow/check_floorplan.tcl)
+	@tail -1 $(BUILD)/check_placed.log
+
+# The floorplan check must reject a layout with one SRAM moved off its place
+test-check-floorplan: flow/check_floorplan.tcl tests/cases/floorplan_moved_macro.def
+	@mkdir -p $(BUILD)
+	@if env CHECK_DESIGN=tests/cases/floorplan_moved_macro.def CHECK_SECTIONS=macros \
+		$(RUN_OPENROAD) flow/check_floorplan.tcl > $(BUILD)/test_check_floorplan.log 2>&1; then \
+		echo "check_floorplan passed a moved SRAM"; exit 1; fi
+	@grep -q "^FAIL macros: u_corr_odd at" $(BUILD)/test_check_floorplan.log \
+		|| { tail -20 $(BUILD)/test_check_floorplan.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan rejects the moved SRAM"
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Model, bench and sign-off checks
+.PHONY: ci model-check bench early picture
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/marlin_sle.toml
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_function
+
+early: $(BUILD)/7_scan_stitch.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.odb -j $(THREADS) --out $(BUILD)/signoff_early
+
+ci: model-check bench ci-place early
+	@echo "ci passed"
+
+# Placement picture for the README, drawn by KLayout from the placed DEF
+picture: $(BUILD)/8_place.odb flow/write_def.tcl flow/render_layout.py
+	$(call run_stage,write_def,env DEF_FROM=$(BUILD)/8_place.odb DEF_TO=$(BUILD)/8_place.def $(RUN_OPENROAD) flow/write_def.tcl)
+	klayout -zz -r flow/render_layout.py -rd def_path=$(BUILD)/8_place.def -rd png_path=$(BUILD)/place.png \
+		-rd lefs=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef,$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_MASTER).lef

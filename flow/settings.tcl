@@ -1,0 +1,191 @@
+# Marlin-SLE physical flow settings
+
+set top marlin_sle
+set build $::env(BUILD)
+
+# Kit views
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# Timing corners
+# The SRAM has a typical view only. Each corner reads a run-time copy of it under its own library
+# name and without the 0.04 ns pin slew limit, which stops repair (RSZ-0090). The SDC's limit holds.
+set corners {slow fast}
+set corner_lib(slow) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(fast) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_lib(slow) $build/lib/${sram_master}_slow.lib
+set sram_lib(fast) $build/lib/${sram_master}_fast.lib
+
+# Cells that placement and repair must not add
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__edf*
+}
+
+# Supplies
+set power_net VDD
+set ground_net VSS
+
+# Routing layers
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set supply_top_layer met5
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Floorplan
+# Utilization counts standard cells after scan insertion plus the SRAMs, over the core less the
+# part of the PLL keep-out inside it.
+set utilization 0.45
+set aspect_ratio 1.5
+set core_margin 10.0
+set site unithd
+set pll_keepout 350.0
+
+# SRAM array
+# Columns c1..c3 are counted from the east: a strip of rows for port 1's right-edge pins, then
+# 40 um between c3 and c2 and 60 um between c2 and c1. The front end sits 30 um west of c1.
+# Row R3 is flush with the south edge of the core, the north band above R1 is 140 um tall, and
+# what is left between R3 and R1 is shared by channel B and channel A in the plan's 319:300.
+set east_strip 41.0
+set column_gaps {c2 40.0 c1 60.0}
+set front_gap 30.0
+set north_band 140.0
+set channel_share {B 319.0 A 300.0}
+set macro_table {
+    u_hist_even c1 R3 MX
+    u_hist_odd  c2 R3 MX
+    u_err0      c1 R2 MX
+    u_corr_even c2 R2 R0
+    u_corr_odd  c3 R2 R0
+    u_err1      c1 R1 R0
+    u_base_even c2 R1 MX
+    u_base_odd  c3 R1 MX
+}
+set macro_halo 2.0
+set row_min_width 20.0
+
+# Front-end fence
+# The front-end units are fenced from 240 um inside the core's west edge to the front end's east
+# side, and from channel B up to channel A, to keep them within the core tree's insertion cap.
+set front_units {u_lane0_fifo u_lane1_fifo u_lane2_fifo u_lane3_fifo u_deskew u_demod u_cordic u_unwrap}
+set front_fence_west 240.0
+
+# Pin groups; their edges and spans come from floorplan_geometry
+set pin_groups {
+    lanes      {lane*_clk lane*_rst_n lane*_data*}
+    dac        {dac_data* dac_valid}
+    north      {cfg_* sweep_trig status*}
+    core_clock {core_clk core_rst_n}
+    scan       {scan_en test_mode scan_in* scan_out*}
+}
+set lane_span {450.0 950.0}
+set core_clock_pin_width 60.0
+
+# Power grid
+set rail_width 0.48
+set strap4 {width 1.6 pitch 27.14 offset 13.57}
+set strap5 {width 1.6 pitch 27.2 offset 13.6}
+set supply_pin_length 10.0
+
+# Taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Global placement
+set place_density 0.55
+
+# Scan: chains 0..7 on core_clk, then one for each lane clock and one for cfg_clk
+set scan_chains {
+    core_clk 8 lane0_clk 1 lane1_clk 1 lane2_clk 1 lane3_clk 1 cfg_clk 1
+}
+set scan_enable scan_en
+set sync_first_stage meta_q
+
+# Placement repair
+set setup_margin 0.0
+set slew_margin 10
+set cap_margin 10
+
+# The scan twin of a flip-flop master, or "" for any other cell
+proc scan_twin {master} {
+    if {[regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} $master -> prefix rest]} {
+        return ${prefix}s$rest
+    }
+    return ""
+}
+
+# Floorplan geometry from the core box, in um: SRAM places, the front-end fence, the keep-out and
+# the pin spans. Macro corners snap to the site and row grid.
+proc floorplan_geometry {die core site_width row_height macro_width macro_height} {
+    global east_strip column_gaps front_gap north_band channel_share macro_table
+    global pll_keepout front_fence_west lane_span core_clock_pin_width
+    lassign $die die_llx die_lly die_urx die_ury
+    lassign $core llx lly urx ury
+
+    # Columns from the east, each snapped down to the site grid so that no gap shrinks
+    set east [expr {$urx - $east_strip}]
+    foreach {column gap} [list c3 0.0 c2 [dict get $column_gaps c2] c1 [dict get $column_gaps c1]] {
+        set left [expr {$east - $gap - $macro_width}]
+        set x($column) [expr {$llx + floor(($left - $llx) / $site_width + 1e-9) * $site_width}]
+        set east $x($column)
+    }
+
+    # Rows: R3 on the core's south edge, R1 under the north band, R2 between them
+    set y(R3) $lly
+    set y(R1) [expr {$ury - $north_band - $macro_height}]
+    set y(R1) [expr {$lly + floor(($y(R1) - $lly) / $row_height) * $row_height}]
+    set channels [expr {$y(R1) - $lly - 2 * $macro_height}]
+    set share_b [expr {[dict get $channel_share B] / ([dict get $channel_share B] + [dict get $channel_share A])}]
+    set y(R2) [expr {$lly + $macro_height + $channels * $share_b}]
+    set y(R2) [expr {$lly + round(($y(R2) - $lly) / $row_height) * $row_height}]
+
+    set macros {}
+    foreach {name column row orient} $macro_table {
+        dict set macros $name [list $x($column) $y($row) $orient]
+    }
+
+    set front_east [expr {$x(c1) - $front_gap}]
+    set fence [list [expr {$llx + $front_fence_west}] [expr {$lly + $macro_height}] $front_east $y(R1)]
+    set keepout [list [expr {$die_urx - $pll_keepout}] $die_lly $die_urx [expr {$die_lly + $pll_keepout}]]
+    set keepout_west [lindex $keepout 0]
+
+    set spans [dict create \
+        lanes [list west {*}$lane_span] \
+        dac [list east [expr {$y(R2) + $macro_height}] $y(R1)] \
+        north [list north $x(c2) [expr {$x(c3) + $macro_width}]] \
+        core_clock [list south [expr {$keepout_west - $core_clock_pin_width}] $keepout_west] \
+        scan [list south $llx $front_east]]
+    return [dict create macros $macros fence $fence keepout $keepout spans $spans]
+}
+
+# floorplan_geometry for the design in the database
+proc design_geometry {} {
+    global sram_master
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set site [[lindex [$block getRows] 0] getSite]
+    set sram [[ord::get_db] findMaster $sram_master]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    return [floorplan_geometry \
+        [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
+        [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]] \
+        [expr {[$site getWidth] / $dbu}] [expr {[$site getHeight] / $dbu}] \
+        [expr {[$sram getWidth] / $dbu}] [expr {[$sram getHeight] / $dbu}]]
+}
+
+# Reads both corners' Liberty and the constraints of one mode
+proc read_timing {sdc} {
+    global corners corner_lib sram_lib
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $corner_lib($corner)
+        read_liberty -corner $corner $sram_lib($corner)
+    }
+    read_sdc $sdc
+}
