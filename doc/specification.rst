@@ -656,5 +656,7 @@ synthesized netlist at 45% utilization, and the outline is fixed at RTL freeze.
 The core clock enters beside the keep-out and its tree must reach the front end within 3.5 ns.
 Every core-clocked sink is kept within about 3.7 mm of the root, and a placed trunk of paired
 clkbuf_16 runs from the root north into channel B and west along it, with one gating level at each
-tap. Each elastic buffer keeps its write side, synchronizers and read side together so that its Gray
+tap. A serial trunk reaches its near taps about 1.5 ns before its far ones, so the near taps get
+matched buffer stages until every tap arrives at about 2.1 ns at ss, and all leaf trees below the
+taps are built to one delay target. Skew is measured at both corners, SRAM clock pins included. Each elastic buffer keeps its write side, synchronizers and read side together so that its Gray
 buses are short.
