@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per flow run that decided something. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95
+(hold) with placement parasitics, scan flops, 5% OCV and 375 ps setup uncertainty, ideal clocks.
+Each run has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um²)
+     - Record
+   * - first
+     - 08217c6
+     - placement repair
+     - −7.509
+     - −2,664
+     - 0.141
+     - not run
+     - not run
+     - 553,000 (synthesis)
+     - synthesis-count
+   * - t3
+     - 08217c6, FILTER_TAPS 3, delay mapping
+     - placement repair
+     - −0.869
+     - −3.2
+     - 0.146
+     - not run
+     - not run
+     - 595,000 (after scan)
+     - placement-t3
+   * - t3b
+     - 8e17640, delay mapping
+     - placement repair
+     - +0.413
+     - 0
+     - 0.134
+     - not run
+     - not run
+     - 601,000 (after scan)
+     - placement-t3
+   * - place-1
+     - aad4079
+     - placement repair
+     - +0.942
+     - 0
+     - 0.144
+     - not run
+     - not run
+     - 601,482 (after scan)
+     - placement-1
