@@ -47,6 +47,7 @@
       "+test=sched +case=sched_4096_a0",
       "+test=sched +case=sched_1024_a127 +restart=stop",
       "+test=sched +case=short +restart=reset",
+      "+test=sched +case=power +gap=1",
       "+test=resets",
       "+test=regport"
     ]

@@ -45,12 +45,14 @@ First review
      - serious
      - Pointers move one Gray step at a time while the other side is live and clear only with both
        sides in reset. The read side drains the buffer.
-     - bench runs test=resets and test=deskew
+     - bench runs test=resets and test=deskew (96 lane resets in turn, each checked for
+       realignment)
    * - R5
      - A sweep length written mid-sweep moved the point rate under a running update.
      - serious
      - Shadow registers at the trigger, the marker and the pass start. L and a only while stopped.
-     - bench run test=regport
+     - bench runs test=regport, test=sched with case sched_1500_a127 (registers overwritten
+       mid-sweep) and case power (writes that must take effect at the next copy)
    * - R6
      - Stop, load tables and restart ran the pending update on an error measured under the old table.
      - serious

@@ -18,14 +18,17 @@ lanes.hex     16      {lane3, lane2, lane1, lane0}, 16-bit lane words with the
 dac.hex       16      expected dac_data, L lines a sweep, sweep after sweep
 final.hex     12      as tables.hex, every word of err0, err1, hist_even,
                       hist_odd, corr_even and corr_odd after the stop
+late.hex      12      {sweep[3:0], address[11:0], data[31:0]}, register writes
+                      made while the engine runs, only in some cases
 ============  ======  ==========================================================
 
 The marker delay counts core cycles from the first drive word of a sweep to
 its marker sample at the lane pins. The testbench writes the registers and the
-tables, sets CONTROL.RUN, waits for READY and gives S triggers exactly L cycles
-apart. Lane words are driven as they stand in lanes.hex, valid and marker bits
-included. Before the first sweep the lanes carry the first word of sweep 0 and
-after the last sweep the last word of that sweep, each with the marker clear.
+tables, sets CONTROL.RUN, waits for READY and gives S triggers L cycles apart,
+or L + N cycles with +gap=N. Lane words are driven as they stand in lanes.hex,
+valid and marker bits included. Before the first sweep the lanes carry the
+first word of sweep 0 and after the last sweep the last word of that sweep,
+each with the marker clear.
 
 Sweep k is driven from the profile after passes 0 to k-2. The bench stops the
 engine once the drive of the last sweep is over, pass S-2 is done and the last
@@ -38,6 +41,12 @@ The model takes every table word as zero before the start unless tables.hex
 writes it. In the short case the lane words of sweep 1 from sample 601 on have
 the valid bit clear, so its collection stops with 600 points stored and is
 aborted by the marker of sweep 2, and pass 1 ends before its step 582.
+
+A write in late.hex is made once the drive of its sweep k is past cycle 256.
+Collections after sweep k and passes from pass k on use it, because pass k
+copies its settings near the end of sweep k. That holds only when collection
+k-1 is complete, so late writes go in sweeps 1 to S-2 after a complete
+collection.
 
 Usage: gen_cases.py [--check] [case ...]
 """
@@ -121,7 +130,10 @@ class Case:
     drive_start: float = -0.7
     drive_end: float = 0.7
     gain_error: tuple = (1.0, 1.0, 1.0, 1.0)
+    power_gain: int = 0x4000
+    power_center: float = 0.0
     extra_tables: list = field(default_factory=list)
+    late_writes: list = field(default_factory=list)
 
     def base_profile(self):
         span = self.drive_end - self.drive_start
@@ -132,14 +144,21 @@ class Case:
         plant = self.plant
         target = 9000.0
         gains = [round(16384.0 * target / plant.amplitude[c] * self.gain_error[c]) for c in range(3)]
-        gains.append(round(16384.0 * self.gain_error[3]))
-        power_scale = plant.monitor * gains[3] / 16384.0
-        couplings = [round(32768.0 * plant.dc[c] / power_scale) for c in range(3)]
-        offsets = [round(value) for value in plant.offsets]
+        gains.append(round(self.power_gain * self.gain_error[3]))
+        couplings = self.couplings(gains[3])
+
+        # With OFFSET3 at the monitor's level for power_center, p is the departure from that power,
+        # so the coupler offsets take the level that the couplings leave behind
+        levels = list(plant.dc) + [plant.monitor]
+        offsets = [round(plant.offsets[k] + self.power_center * levels[k]) for k in range(4)]
         d0, d1 = self.ideal_increments()
         return model.Config(length=self.length, advance=self.advance, alpha=self.alpha,
                             gamma=self.gamma, d0=d0, d1=d1, taps=list(self.taps),
                             offsets=offsets, gains=gains, couplings=couplings)
+
+    def couplings(self, power_gain):
+        power_scale = self.plant.monitor * power_gain / 16384.0
+        return [round(32768.0 * self.plant.dc[c] / power_scale) for c in range(3)]
 
     def ideal_increments(self):
         """Straight-line fit of the measured phase step over the sweep with the
@@ -239,6 +258,33 @@ def build_cases():
                     valid_samples={1: short_cut}),
         extra_tables=[(1, w, stale[w]) for w in range(256, model.BANK_WORDS)]))
 
+    # OFFSET3 sits at the monitor's level for 1.04 of nominal power, so the power monitor reads
+    # below it in the low-drive part of every sweep and p goes negative there. Coupler 1's level
+    # falls with power and its coupling is negative. Sweep 1 ends its valid words after sample 777,
+    # which leaves an odd point count and stores 776 points. During sweep 1 the power monitor is
+    # recalibrated and the update gets new coefficients, so collection 2 and passes 1 and 2 run
+    # with settings that collection 1 and pass 0 must not see.
+    odd_cut = 777
+    stale = scattered(89, model.BANK_WORDS, 0, 0xFFFFFFFF)
+    case = Case(
+        name="power", length=1024, sweeps=3, advance=5, marker_delay=61,
+        alpha=0xE000, gamma=500, taps=[5120, 6144, 5120],
+        plant=Plant(seed=83, rate_center=7500.0, rate_slope=8500.0,
+                    rate_curve=-240.0, rate_cubic=300.0, direction=1,
+                    power_slope=0.25, power_ripple=0.05,
+                    offsets=(-150.0, 210.0, -90.0, 120.0),
+                    dc=(2400.0, -1300.0, 800.0),
+                    valid_samples={1: odd_cut}),
+        gain_error=(0.98, 1.03, 1.01, 1.0), power_gain=0x6AAB, power_center=1.04,
+        extra_tables=[(1, w, stale[w]) for w in range(model.BANK_WORDS)])
+    recalibrated = 0x9555
+    registers = model.REGISTERS
+    case.late_writes = ([(1, registers["GAMMA"], 700), (1, registers["ALPHA"], 0xD000),
+                         (1, registers["TAP0"] + 1, 7168), (1, registers["GAIN0"] + 3, recalibrated)]
+                        + [(1, registers["COUPLE0"] + k, model.unsigned(value, 16))
+                           for k, value in enumerate(case.couplings(recalibrated))])
+    cases.append(case)
+
     return {case.name: case for case in cases}
 
 
@@ -265,12 +311,50 @@ def final_lines(memories):
             for select in FINAL_TABLES for index in range(model.BANK_WORDS)]
 
 
+def late_lines(late):
+    return [sweep << 44 | address << 32 | model.unsigned(data, 32) for sweep, address, data in late]
+
+
+def run_with_late_writes(regs, filter_taps, memories, sweeps, plant, late, constants=model.Constants()):
+    """model.run with the late writes of sweep k taken from collection k+1 and pass k on."""
+    writes = list(regs)
+    engine = model.Engine(model.Config.from_register_writes(writes, filter_taps), memories, constants)
+    dac = []
+    lanes = []
+    for k in range(sweeps):
+        if k >= 1:
+            writes += [(address, data) for sweep, address, data in late if sweep == k - 1]
+            engine.config = model.Config.from_register_writes(writes, filter_taps)
+        words = engine.sweep_words()
+        sweep_lanes = plant(k, words)
+        engine.collect(sweep_lanes)
+        if k >= 1:
+            engine.run_pass()
+        dac.append(words)
+        lanes.append(sweep_lanes)
+    writes += [(address, data) for sweep, address, data in late if sweep == sweeps - 1]
+    engine.config = model.Config.from_register_writes(writes, filter_taps)
+    engine.stop()
+    return engine, dac, lanes
+
+
+def check_late_writes(case):
+    for sweep, _, _ in case.late_writes:
+        if not 1 <= sweep <= case.sweeps - 2 or sweep - 1 in case.plant.valid_samples:
+            raise ValueError("%s: late write in sweep %d" % (case.name, sweep))
+
+
 def generate(case, folder):
     config = case.config()
     memories, table_writes = case.initial_tables()
-    engine, dac, lanes = model.run(config, memories, case.sweeps, case.plant.sweep)
-
     regs = config.register_writes()
+    if case.late_writes:
+        check_late_writes(case)
+        engine, dac, lanes = run_with_late_writes(regs, len(config.taps), memories, case.sweeps,
+                                                  case.plant.sweep, case.late_writes)
+    else:
+        engine, dac, lanes = model.run(config, memories, case.sweeps, case.plant.sweep)
+
     final = final_lines(engine.memories)
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "params.hex",
@@ -281,6 +365,8 @@ def generate(case, folder):
     write_hex(folder / "lanes.hex", [lanes_line(word) for sweep in lanes for word in sweep], 16)
     write_hex(folder / "dac.hex", [word for sweep in dac for word in sweep], 16)
     write_hex(folder / "final.hex", final, 12)
+    if case.late_writes:
+        write_hex(folder / "late.hex", late_lines(case.late_writes), 12)
     return engine
 
 
@@ -293,6 +379,7 @@ def check(folder, constants=model.Constants()):
     lanes = read_hex(folder / "lanes.hex")
     dac = read_hex(folder / "dac.hex")
     final = read_hex(folder / "final.hex")
+    late = read_hex(folder / "late.hex") if (folder / "late.hex").exists() else []
 
     problems = []
     for name, lines, expected in (("regs.hex", regs, regs_count), ("tables.hex", tables, tables_count),
@@ -310,7 +397,13 @@ def check(folder, constants=model.Constants()):
         memories.write(line >> 44, line >> 32 & 0xFFF, line & 0xFFFFFFFF)
     lane_sweeps = [[tuple(line >> (16 * k) & 0xFFFF for k in range(4))
                     for line in lanes[k * length:(k + 1) * length]] for k in range(sweeps)]
-    engine, predicted, _ = model.replay(config, memories, lane_sweeps, constants)
+    if late:
+        late_writes = [(line >> 44, line >> 32 & 0xFFF, line & 0xFFFFFFFF) for line in late]
+        engine, predicted, _ = run_with_late_writes([(line >> 32, line & 0xFFFFFFFF) for line in regs],
+                                                    filter_taps, memories, sweeps,
+                                                    lambda k, words: lane_sweeps[k], late_writes, constants)
+    else:
+        engine, predicted, _ = model.replay(config, memories, lane_sweeps, constants)
 
     predicted = [word for sweep in predicted for word in sweep]
     for n, (want, got) in enumerate(zip(dac, predicted)):

@@ -246,6 +246,30 @@ class Registers(unittest.TestCase):
         self.assertEqual(config.length, 1500)
 
 
+def power_path_gaps(folder):
+    """What a case leaves out of the demodulator's power path."""
+    params = gen_cases.read_hex(folder / "params.hex")
+    length, sweeps, filter_taps = params[0], params[1], params[4]
+    regs = gen_cases.read_hex(folder / "regs.hex")
+    config = model.Config.from_register_writes([(line >> 32, line & 0xFFFFFFFF) for line in regs],
+                                               filter_taps)
+    lanes = gen_cases.read_hex(folder / "lanes.hex")
+
+    gaps = []
+    if config.gains[3] == 0x4000:
+        gaps.append("GAIN3 is 1.0")
+    if min(config.couplings) >= 0 or max(config.couplings) <= 0:
+        gaps.append("couplings of one sign")
+    for k in range(sweeps):
+        words = [[line >> (16 * lane) & 0xFFFF for lane in range(4)]
+                 for line in lanes[k * length:(k + 1) * length]]
+        monitor = [model.lane_sample(word[3]) - config.offsets[3] for word in words
+                   if all(model.lane_valid(lane) for lane in word)]
+        if min(monitor) >= 0 or max(monitor) <= 0:
+            gaps.append("sweep %d keeps d3 on one side of 0" % k)
+    return gaps
+
+
 class Vectors(unittest.TestCase):
     def folders(self):
         folders = [gen_cases.CASES_DIR / name for name in gen_cases.build_cases()]
@@ -273,11 +297,16 @@ class Vectors(unittest.TestCase):
             (folder / "final.hex").write_text("\n".join(final) + "\n")
             self.assertNotEqual(gen_cases.check(folder), [])
 
+    def test_power_case_covers_power_path(self):
+        self.assertEqual(power_path_gaps(gen_cases.CASES_DIR / "power"), [])
+        self.assertNotEqual(power_path_gaps(gen_cases.CASES_DIR / "workload"), [])
+
     def test_format(self):
         digits = {"params.hex": 8, "regs.hex": 11, "tables.hex": 12,
                   "lanes.hex": 16, "dac.hex": 16, "final.hex": 12}
         for folder in self.folders():
-            for name, width in digits.items():
+            late = {"late.hex": 12} if (folder / "late.hex").exists() else {}
+            for name, width in {**digits, **late}.items():
                 lines = (folder / name).read_text().split("\n")
                 self.assertEqual(lines[-1], "", name)
                 self.assertTrue(all(len(line) == width for line in lines[:-1]), folder / name)

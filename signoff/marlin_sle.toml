@@ -25,3 +25,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 13 chains stitched after placement"
+
+# Activity from the sweeps of the workload run alone
+[power]
+workload = "test=workload,case=workload"
+from_ns = "sweeps_start_ns"
+to_ns = "sweeps_end_ns"

@@ -7,7 +7,7 @@
 // R2       test=deskew, test=resets
 // R3       test=resets
 // R4       test=resets, test=deskew
-// R5       test=regport, test=sched case=sched_1500_a127
+// R5       test=regport, test=sched case=sched_1500_a127, test=sched case=power
 // R6       test=sched case=sched_1024_a127
 // R10      test=deskew, test=workload
 // R11      test=regport, every case run
@@ -618,6 +618,11 @@ module tb_marlin_sle;
   longint drive_first_cycle = -1;
   longint drive_last_cycle = -1;
   longint drive_words = 0;
+
+  // Launch edge of the first drive word and the edge that ends the last one, for the power window
+  realtime drive_first_time = 0;
+  realtime drive_end_time = 0;
+
   int sweeps_done = 0;
   logic [63:0] idle_word = 0;
   bit idle_known = 0;
@@ -666,6 +671,8 @@ module tb_marlin_sle;
     drive_offset = 0;
     drive_first_cycle = -1;
     drive_last_cycle = -1;
+    drive_first_time = 0;
+    drive_end_time = 0;
     drive_words = 0;
     sweeps_done = 0;
     pass_done_count = 0;
@@ -714,6 +721,7 @@ module tb_marlin_sle;
     end
     if (drive_sweep == 0) begin
       drive_first_cycle = core_cycle;
+      drive_first_time = $realtime - core_period / 2.0;
     end
     if (dac_mode == DAC_CASE && drive_sweep >= case_sweeps) begin
       fail($sformatf("sweep %0d started, the case has %0d", drive_sweep, case_sweeps));
@@ -787,6 +795,7 @@ module tb_marlin_sle;
       drive_offset++;
       drive_words++;
       drive_last_cycle = core_cycle;
+      drive_end_time = $realtime + core_period / 2.0;
       in_drive = 1;
     end else begin
       if (in_drive) begin
@@ -1025,8 +1034,13 @@ module tb_marlin_sle;
     dac_valid_previous = dac_valid;
   endfunction
 
+  // A core reset asserted in the same time step as this edge has not yet reached the status pins,
+  // so the monitor looks 1 ps later
   always @(negedge core_clk) begin
     if (monitor_on) begin
+      if (!core_rst_n) begin
+        #(0.001);
+      end
       core_monitor();
     end
   end

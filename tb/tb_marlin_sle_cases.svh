@@ -4,6 +4,8 @@
   logic [43:0] case_regs [256];
   logic [47:0] case_tables [8192];
   logic [47:0] case_final [8192];
+  logic [47:0] case_late [64];
+  int late_count = 0;
   logic [31:0] case_reg_value [int];
   logic [31:0] table_image [8][512];
   bit table_present [8][512];
@@ -11,6 +13,7 @@
   int case_delay = 0;
   int case_taps = 0;
   int skew_floor = 0;
+  int trigger_gap = 0;
   bit case_short = 0;
 
   function automatic bit is_hex(input byte character);
@@ -55,6 +58,7 @@
     string folder;
     int sweeps;
     int lines;
+    int file;
     folder = {"tests/cases/", case_name, "/"};
     if (case_name == "") begin
       fail("+case=NAME is missing");
@@ -101,6 +105,20 @@
       fail($sformatf("%sfinal.hex does not have %0d lines", folder, case_params[7]));
     end
     $readmemh({folder, "final.hex"}, case_final, 0, int'(case_params[7]) - 1);
+
+    // Register writes while the engine runs, which only some cases have
+    late_count = 0;
+    file = $fopen({folder, "late.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      late_count = count_lines({folder, "late.hex"}, 12);
+      if (late_count > 64) begin
+        fail($sformatf("%slate.hex has %0d lines, the bench takes 64", folder, late_count));
+        late_count = 0;
+      end else if (late_count > 0) begin
+        $readmemh({folder, "late.hex"}, case_late, 0, late_count - 1);
+      end
+    end
 
     case_reg_value.delete();
     for (int i = 0; i < int'(case_params[5]); i++) begin
@@ -281,6 +299,41 @@
     end
   endtask
 
+  // The writes of sweep k go in once its drive is past cycle 256. Pass k copies its settings near
+  // the end of sweep k, so they must be done well before that.
+  task automatic late_writes();
+    for (int k = 1; k < case_sweeps; k++) begin
+      int waited;
+      int count;
+      count = 0;
+      for (int i = 0; i < late_count; i++) begin
+        if (int'(case_late[i][47:44]) == k) begin
+          count++;
+        end
+      end
+      if (count == 0) begin
+        continue;
+      end
+      waited = 0;
+      while (!(drive_sweep == k && drive_offset >= 256)) begin
+        @(negedge core_clk);
+        waited++;
+        if (drive_sweep > k || waited > (k + 2) * (case_length + 200)) begin
+          fail($sformatf("no room for the late writes of sweep %0d", k));
+          return;
+        end
+      end
+      for (int i = 0; i < late_count; i++) begin
+        if (int'(case_late[i][47:44]) == k) begin
+          reg_write(case_late[i][43:32], case_late[i][31:0]);
+        end
+      end
+      if (drive_sweep != k || drive_offset > case_length - 200) begin
+        fail($sformatf("late writes overran sweep %0d (drive cycle %0d)", k, drive_offset));
+      end
+    end
+  endtask
+
   task automatic start_case();
     int timeout;
     int waited;
@@ -302,10 +355,14 @@
     reg_write(ADDR_CONTROL, 32'h1);
     wait_status(READY, 1, 400, "start of the case");
     fork
-      trigger_train(core_cycle + 3, case_sweeps, case_length, TRIGGER_ACCEPTED);
+      trigger_train(core_cycle + 3, case_sweeps, case_length + trigger_gap, TRIGGER_ACCEPTED);
     join_none
-    if ($test$plusargs("shadow")) begin
+    if ($test$plusargs("shadow") && late_count > 0) begin
+      fail("+shadow cannot run with a case that has late.hex");
+    end else if ($test$plusargs("shadow")) begin
       shadow_writes();
+    end else if (late_count > 0) begin
+      late_writes();
     end
 
     // End of the run: last drive over, last pass done, last collection ended
@@ -421,6 +478,7 @@
       return;
     end
     void'($value$plusargs("skew_floor=%d", skew_floor));
+    void'($value$plusargs("gap=%d", trigger_gap));
     init_lanes(1);
     choose_skews(skew_floor, 6);
     power_up_reset();
@@ -447,6 +505,8 @@
     $display("FIGURE update_cycles %0d", update_cycles_max);
     $display("FIGURE deskew_latency_spread_cycles %0d", latency_max - latency_min);
     $display("FIGURE drive_samples_per_kcycle %0d", active > 0 ? (drive_words * 4 * 1000) / active : 0);
+    $display("FIGURE sweeps_start_ns %0d", longint'($floor(drive_first_time)));
+    $display("FIGURE sweeps_end_ns %0d", longint'($ceil(drive_end_time)));
   endtask
 
   task automatic run_sched();

@@ -167,6 +167,25 @@
     end
   endtask
 
+  // Short resets of one lane at a time while aligned, 16 to 24 lane cycles long. They land at
+  // random write pointers, so some end before the core has drained the lane's buffer.
+  task automatic lane_resets_in_turn(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int lane;
+      lane = round % 4;
+      flags_clear();
+      core_edges($urandom_range(0, 40));
+      #(real'($urandom_range(0, 12499)) / 1000.0);
+      lane_rst_n[lane] = 0;
+      core_edges(17 + $urandom_range(0, 7));
+      release_lanes(4'(1 << lane));
+      core_edges(30);
+      void'(next_segment(64, 4'h0));
+      wait_alignment(alignment_pulses + 1, 200, $sformatf("lane %0d reset %0d", lane, round / 4 + 1));
+      flags_expect(8'h04, $sformatf("lane %0d reset alone while aligned", lane));
+    end
+  endtask
+
   // Six lane cycles of skew with phase wander, held aligned over ten markers
   task automatic wide_skew_with_wander();
     int count;
@@ -322,6 +341,7 @@
     note($sformatf("deskew latency after 20 resets: %0d to %0d core cycles", low, high));
 
     release_across_skew_window();
+    lane_resets_in_turn(96);
     wide_skew_with_wander();
     buffer_overflow();
     lane_slip();
@@ -541,6 +561,23 @@
     finish_request(start_count, ADDR_ID, data);
     if (data !== ID_VALUE) begin
       fail($sformatf("ID read in the first cycle after a cfg reset returned 0x%08h", data));
+    end
+
+    // A request that stays raised through the reset is a new request in the first cycle after it,
+    // even though the port had taken it before the reset
+    @(posedge cfg_clk);
+    #(CFG_LAUNCH);
+    raise_request(0, ADDR_ID, 32'h0);
+    cfg_edges($urandom_range(1, 12));
+    cfg_rst_n = 0;
+    access_open = 0;
+    cfg_edges(16 + $urandom_range(0, 14));
+    start_count = ack_count;
+    cfg_rst_n = 1;
+    access_open = 1;
+    finish_request(start_count, ADDR_ID, data);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("ID read held through a cfg reset returned 0x%08h", data));
     end
     wait_sweeps(2, "sweeps across the cfg reset");
     expect_aligned = 0;
