@@ -123,3 +123,26 @@ picture: $(BUILD)/8_place.odb flow/write_def.tcl flow/render_layout.py
 	$(call run_stage,write_def,env DEF_FROM=$(BUILD)/8_place.odb DEF_TO=$(BUILD)/8_place.def $(RUN_OPENROAD) flow/write_def.tcl)
 	klayout -zz -r flow/render_layout.py -rd def_path=$(BUILD)/8_place.def -rd png_path=$(BUILD)/place.png \
 		-rd lefs=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef,$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_MASTER).lef
+
+# Scan shift through every chain of the placed netlist, then the check's own failing case
+.PHONY: scan-sim four-state
+
+scan-sim: $(BUILD)/8_place.odb flow/write_netlist.tcl tests/scan_shift.py tests/scan_shift_tb.sv tests/cases/scan_shift_swap.txt
+	$(call run_stage,write_netlist,env NETLIST_FROM=$(BUILD)/8_place.odb NETLIST_TO=$(BUILD)/8_place.v $(RUN_OPENROAD) flow/write_netlist.tcl)
+	$(PYTHON) tests/scan_shift.py --netlist $(BUILD)/8_place.v --work $(BUILD)/scan_sim
+	@if $(PYTHON) tests/scan_shift.py --netlist $(BUILD)/8_place.v --work $(BUILD)/scan_sim_swap \
+		--break tests/cases/scan_shift_swap.txt > $(BUILD)/scan_sim_swap.log 2>&1; then \
+		echo "scan_shift.py passed a swapped chain"; exit 1; fi
+	@grep -q "^chain  5 .* FAIL$$" $(BUILD)/scan_sim_swap.log \
+		|| { tail -20 $(BUILD)/scan_sim_swap.log; echo "scan_shift.py failed for another reason"; exit 1; }
+	@echo "scan_shift.py rejects the swapped chain"
+
+# Four-state reset simulation of the RTL, then the check's own failing case
+four-state: tests/four_state.py tests/four_state_tb.sv $(DESIGN) $(RTL)
+	$(PYTHON) tests/four_state.py --design $(DESIGN) --work $(BUILD)/four_state
+	@if $(PYTHON) tests/four_state.py --design $(DESIGN) --work $(BUILD)/four_state_no_cfg_reset \
+		--never-reset cfg_rst_n > $(BUILD)/four_state_no_cfg_reset.log 2>&1; then \
+		echo "four_state.py passed a design whose cfg_rst_n was never asserted"; exit 1; fi
+	@grep -q "^UNKNOWN cfg_ack" $(BUILD)/four_state_no_cfg_reset.log \
+		|| { tail -20 $(BUILD)/four_state_no_cfg_reset.log; echo "four_state.py failed for another reason"; exit 1; }
+	@echo "four_state.py rejects the design without a cfg reset"
