@@ -27,7 +27,7 @@ placement, with placement parasitics and ideal clocks, so it is not a sign-off f
 | Update span | ≤ 1,024 cycles | 1,024 | bench run test=workload |
 | Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | bench run test=deskew |
 | Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | bench run test=workload |
-| Mutants caught | 85% of 30, 70% of 20 | passed, 4 survivors listed below | CI, default draw |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | signoff --only mutants, default draw |
 | SRAM area | ≥ 2,276,000 um² | 2,276,308 um² | place-1 floorplan |
 | Starting utilization | 45% | 45.00%, die 3,149.16 x 2,102.56 um | place-1 floorplan |
 | Cells | about 37,000 planned, 74,000 ceiling | 57,723 at synthesis (FILTER_TAPS 3) | synthesis-count |
@@ -78,10 +78,17 @@ Known weaknesses, found by the bench and by reading the design:
   cycle within about 100 cycles of a search can leave one extra word queued, and the marker then
   shows a cycle late (spread 2 seen on 3 of 12 seeds of an earlier bench). The bench now moves lane
   phases only while no words are written, and the spread is 1 over 24 seeds.
-- Mutant survivors of the default draw: a constant bit in the update's error window feed
-  (sle_update.sv line 220), a bit of the demodulator's power product (sle_demod.sv line 59), the
-  update's late-pass kill condition (sle_update.sv line 291) and a clear term of its reading flag
-  (sle_update.sv line 186).
+- Mutant survivors of the default draw (29 of 30 and 18 of 20 caught): a constant bit of the update's
+  error window feed, which only a filter of 5 or more taps reads (sle_update.sv line 220), the late
+  pass's kill condition, where the specification allows either history outcome (line 291), and a
+  clear term of the update's reading flag, whose extra error-bank reads nothing at the ports sees
+  (line 186). The draw of `--seed 3` catches 25 of 30, under the 85% bar, and its survivors are
+  listed in runs/mutants.rst: equivalent logic, clock-gate enables, reset
+  release one edge early, and the same late-pass case.
+- The four-state reset check covers the core and cfg resets. A lane reset that is never applied
+  leaves no unknown at the outputs within its 400 cycles, so that case is not detected.
+- The same-word assertion in `sle_sram` fires in an RTL simulation that starts from all ones before
+  reset has acted. No sign-off check keeps assertions there.
 - The learning loop of the bench cases does not converge. The plant model has no memory, so the
   cases check bit-exact behaviour, not convergence.
 - The cell count is 56% over the plan's 37,000, mostly in the demodulator's multipliers, the
