@@ -146,3 +146,26 @@ four-state: tests/four_state.py tests/four_state_tb.sv $(DESIGN) $(RTL)
 	@grep -q "^UNKNOWN cfg_ack" $(BUILD)/four_state_no_cfg_reset.log \
 		|| { tail -20 $(BUILD)/four_state_no_cfg_reset.log; echo "four_state.py failed for another reason"; exit 1; }
 	@echo "four_state.py rejects the design without a cfg reset"
+
+# Clock trees, and our own insertion and skew check
+.PHONY: cts check-clock-tree test-check-clock-tree
+cts: $(BUILD)/9_cts.odb
+
+$(BUILD)/9_cts.odb: $(BUILD)/8_place.odb flow/cts.tcl $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,9_cts,$(RUN_OPENROAD) flow/cts.tcl)
+
+# Insertion delay and skew of every clock at both corners, in each mode
+check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl $(SDC)
+	$(call run_stage,check_clock_tree_func,env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb $(RUN_OPENROAD) flow/clock_tree_check.tcl)
+	@grep -E "^(ok|FAIL|note)" $(BUILD)/check_clock_tree_func.log
+	$(call run_stage,check_clock_tree_shift,env MODE=shift CHECK_DESIGN=$(BUILD)/9_cts.odb $(RUN_OPENROAD) flow/clock_tree_check.tcl)
+	@grep -E "^(ok|FAIL|note)" $(BUILD)/check_clock_tree_shift.log
+
+# The clock tree check must reject the built trees with its limits cut to a tenth
+test-check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl
+	@if env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_LIMIT_SCALE=0.1 \
+		$(RUN_OPENROAD) flow/clock_tree_check.tcl > $(BUILD)/test_check_clock_tree.log 2>&1; then \
+		echo "clock_tree_check passed limits cut to a tenth"; exit 1; fi
+	@grep -q "^FAIL core_clk .*insertion at" $(BUILD)/test_check_clock_tree.log \
+		|| { tail -20 $(BUILD)/test_check_clock_tree.log; echo "clock_tree_check failed for another reason"; exit 1; }
+	@echo "clock_tree_check rejects the tightened limits"

@@ -58,3 +58,13 @@ Each run has a record in this folder.
      - not run
      - 601,482 (after scan)
      - placement-1
+   * - cts-1
+     - aad4079 with flow/cts.tcl
+     - clock trees and repair
+     - +0.186
+     - 0
+     - 0.045
+     - not run
+     - not run
+     - 3,031,816 (design area)
+     - cts-1

@@ -1,0 +1,154 @@
+# Insertion delay, skew and clock slew of the built trees in one mode (MODE), at every corner
+source flow/settings.tcl
+
+set mode $::env(MODE)
+set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/9_cts.odb"}]
+
+# Insertion and skew limits in ns. CLOCK_LIMIT_SCALE scales them all, so that the check can be
+# seen to fail on a good tree.
+set limits {
+    core_clk  {3.5 0.7}
+    lane0_clk {3.0 0.5}
+    lane1_clk {3.0 0.5}
+    lane2_clk {3.0 0.5}
+    lane3_clk {3.0 0.5}
+}
+set clocks {core_clk lane0_clk lane1_clk lane2_clk lane3_clk cfg_clk}
+set scale [expr {[info exists ::env(CLOCK_LIMIT_SCALE)] ? $::env(CLOCK_LIMIT_SCALE) : 1.0}]
+
+# Clock-path slew limits as the SDC sets them, recorded on their way into OpenSTA, which has no
+# command that reads them back
+set slew_limits {}
+rename ::sta::set_slew_limit_clk ::sta::set_slew_limit_clk_recorded
+proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
+    global slew_limits
+    if {$path_type eq "clk"} {
+        set name [sta::get_name $clock]
+        if {![dict exists $slew_limits $name] || $slew < [dict get $slew_limits $name]} {
+            dict set slew_limits $name $slew
+        }
+    }
+    ::sta::set_slew_limit_clk_recorded $clock $rise_fall $path_type $min_max $slew
+}
+
+read_db $design
+set ::clock_tree_built 1
+read_timing constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Sinks: register clock pins, clock gate CLK pins and SRAM clk0 and clk1
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict set sinks [get_full_name $pin] $pin
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {clk0 clk1} {
+        set pin [get_pins -quiet [$inst getName]/$port]
+        if {[llength $pin]} { dict set sinks [get_full_name $pin] $pin }
+    }
+}
+
+# Late latency of an edge at a pin, for each clock and corner, from the clock edge that launched it
+proc clock_latencies {pin edge} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner clock mark]} continue
+        set source [expr {$mark eq "^" ? "rise" : "fall"}]
+        lappend found $clock $corner [expr {([$path arrival] - [[sta::find_clock $clock] time $source]) * 1e9}]
+    }
+    $paths finish
+    return $found
+}
+
+# Sink latencies, rising edge
+foreach {name pin} $sinks {
+    foreach {clock corner latency} [clock_latencies $pin rise] {
+        dict lappend latencies($clock,$corner) $name $latency
+    }
+}
+
+# Slew at every pin of the trees, only where the SDC limits it
+if {[dict size $slew_limits]} {
+    set scenes {}
+    foreach corner $corners { dict set scenes $corner [sta::find_scene $corner] }
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} continue
+        set vertex [lindex [$pin vertices] end]
+        set reached {}
+        foreach edge {rise fall} {
+            foreach {clock corner latency} [clock_latencies $pin $edge] { lappend reached $clock }
+        }
+        foreach clock [lsort -unique $reached] {
+            foreach corner $corners {
+                foreach edge {rise fall} {
+                    set slew [$vertex slew_scenes_string $edge [list [dict get $scenes $corner]] max 0 6]
+                    if {![info exists worst_slew($clock,$corner)] || $slew > [lindex $worst_slew($clock,$corner) 0]} {
+                        set worst_slew($clock,$corner) [list $slew [get_full_name $pin]]
+                    }
+                }
+            }
+        }
+    }
+}
+
+set failures 0
+foreach clock $clocks {
+    foreach corner $corners {
+        set label [format "%-9s %-5s %-4s" $clock $mode $corner]
+        if {![info exists latencies($clock,$corner)]} {
+            puts "FAIL $label: no sinks found"
+            incr failures
+            continue
+        }
+        set values [dict values $latencies($clock,$corner)]
+        set insertion [tcl::mathfunc::max {*}$values]
+        set skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
+        set far ""
+        dict for {name latency} $latencies($clock,$corner) { if {$latency == $insertion} { set far $name } }
+        set line [format "%s: sinks %5d, insertion %.3f ns, skew %.3f ns" $label [llength $values] $insertion $skew]
+        set missed {}
+        if {[dict exists $limits $clock]} {
+            lassign [dict get $limits $clock] insertion_limit skew_limit
+            set insertion_limit [expr {$insertion_limit * $scale}]
+            set skew_limit [expr {$skew_limit * $scale}]
+            append line [format " (limits %.3f, %.3f)" $insertion_limit $skew_limit]
+            if {$insertion > $insertion_limit} { lappend missed "insertion at $far" }
+            if {$skew > $skew_limit} { lappend missed skew }
+        } else {
+            append line " (no limits)"
+        }
+        if {[dict exists $slew_limits $clock]} {
+            set slew_limit [expr {[dict get $slew_limits $clock] * 1e9}]
+            if {[info exists worst_slew($clock,$corner)]} {
+                lassign $worst_slew($clock,$corner) slew where
+                append line [format ", slew %.3f ns (limit %.3f)" $slew $slew_limit]
+                if {$slew > $slew_limit} { lappend missed "slew at $where" }
+            } else {
+                lappend missed "no tree pins for the slew limit"
+            }
+        }
+        if {[llength $missed]} {
+            puts "FAIL $line: [join $missed {, }]"
+            incr failures
+        } else {
+            puts "ok   $line"
+        }
+    }
+}
+if {![dict size $slew_limits]} { puts "note: the $mode SDC sets no clock-path slew limit" }
+
+if {$failures} {
+    puts "clock tree check, $mode: $failures misses"
+    exit 1
+}
+puts "clock tree check, $mode: passed"
