@@ -10,7 +10,8 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 ![Placed layout](runs/place.png)
 
 The design is **not signed off**. The RTL, bench and model are complete at full size, and the
-flow reaches placement repair. Clock trees, routing, GDS and the sign-off run are the next work.
+flow reaches placement repair. A first clock-tree stage runs but misses the core tree's targets.
+Routing, GDS and the sign-off run are the next work.
 
 ## Targets and results
 
@@ -31,7 +32,10 @@ placement, with placement parasitics and ideal clocks, so it is not a sign-off f
 | SRAM area | ≥ 2,276,000 um² | 2,276,308 um² | place-1 floorplan |
 | Starting utilization | 45% | 45.00%, die 3,149.16 x 2,102.56 um | place-1 floorplan |
 | Cells | about 37,000 planned, 74,000 ceiling | 57,723 at synthesis (FILTER_TAPS 3) | synthesis-count |
-| Clock skew and insertion, Gray bus spread, IR drop, I/O at the pins after the tree | see the specification | not measured yet | |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 5.210 ns, 3.270 ns (fails) | cts-1 |
+| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 2.243 ns, 0.296 ns worst lane | cts-1 |
+| Scan shift through all 13 chains | every chain | 13 of 13 on the placed netlist | make scan-sim on place-1 |
+| Gray bus spread, IR drop, routed timing | see the specification | not measured yet | |
 
 ## Layout of the repository
 
@@ -64,7 +68,9 @@ endpoints, unmatched constraints, illegal macros and unconnected supplies, `sign
 on the placed database, and the floorplan and scan check with its failing case. `.ci/run` installs
 what is missing and calls it.
 
-`make place` runs the flow through placement repair, and `make bench` the bench alone.
+`make place` runs the flow through placement repair, `make cts check-clock-tree` the clock trees and
+their check, `make scan-sim four-state` our own scan and reset simulations, and `make bench` the
+bench alone.
 
 ## Open items
 
