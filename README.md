@@ -74,9 +74,9 @@ bench alone.
 
 ## Open items
 
-The design is not signed off. `signoff/pending` lists every check that waits for the clock trees,
-routing and GDS, and the project's own checks that are not written yet (clock tree targets, Gray bus
-spread, scan shift simulation through the chains, four-state reset simulation of the whole design).
+The design is not signed off, and RTL freeze is not declared, so the outline is not fixed yet.
+`signoff/pending` lists every check that waits for routing and GDS, the core clock tree's miss, and
+the project's own checks that cannot run yet (Gray bus spread, scan shift on a final netlist).
 
 Known weaknesses, found by the bench and by reading the design:
 
@@ -89,8 +89,8 @@ Known weaknesses, found by the bench and by reading the design:
   pass's kill condition, where the specification allows either history outcome (line 291), and a
   clear term of the update's reading flag, whose extra error-bank reads nothing at the ports sees
   (line 186). The draw of `--seed 3` catches 25 of 30, under the 85% bar, and its survivors are
-  listed in runs/mutants.rst: equivalent logic, clock-gate enables, reset
-  release one edge early, and the same late-pass case.
+  listed in runs/mutants.rst: equivalent logic, clock-gate enables, reset release one edge early,
+  and the same late-pass case.
 - The four-state reset check covers the core and cfg resets. A lane reset that is never applied
   leaves no unknown at the outputs within its 400 cycles, so that case is not detected.
 - The same-word assertion in `sle_sram` fires in an RTL simulation that starts from all ones before
