@@ -24,6 +24,10 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
+# Setup repair leaves a few slew and capacitance misses (60 to 70 of each on the first netlists),
+# which a second pass clears without losing slack
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # Cells that repair added inside the front-end fence join it, or legalization would push them out
 set block [ord::get_db_block]
 set region [$block findRegion front_end]

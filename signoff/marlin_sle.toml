@@ -31,3 +31,8 @@ reason = "scan flops are swapped in and the 13 chains stitched after placement"
 workload = "test=workload,case=workload"
 from_ns = "sweeps_start_ns"
 to_ns = "sweeps_end_ns"
+
+# The SRAM's address and mask pins carry a 0.04 ns slew limit that no sky130_fd_sc_hd driver meets
+[[timing.macro_pin]]
+name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
+reason = "the macro's Liberty limits input slew to 0.04 ns, below any cell's output over the pin's wire; held to the SDC's 0.75 ns"
