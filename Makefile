@@ -169,3 +169,10 @@ test-check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl
 	@grep -q "^FAIL core_clk .*insertion at" $(BUILD)/test_check_clock_tree.log \
 		|| { tail -20 $(BUILD)/test_check_clock_tree.log; echo "clock_tree_check failed for another reason"; exit 1; }
 	@echo "clock_tree_check rejects the tightened limits"
+
+# Global routing after the clock trees
+.PHONY: global_route
+global_route: $(BUILD)/10_groute.odb
+
+$(BUILD)/10_groute.odb: $(BUILD)/9_cts.odb flow/global_route.tcl $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,10_groute,$(RUN_OPENROAD) flow/global_route.tcl)

@@ -68,3 +68,13 @@ Each run has a record in this folder.
      - not run
      - 3,031,816 (design area)
      - cts-1
+   * - groute-1
+     - 1a3caf1 on the cts-1 database
+     - global route
+     - −5.618
+     - −212.0
+     - −1.428 (ff), −2.398 (ss)
+     - 36
+     - not run
+     - 3,031,816 (design area)
+     - groute-1
