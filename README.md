@@ -10,8 +10,9 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 ![Placed layout](runs/place.png)
 
 The design is **not signed off**. The RTL, bench and model are complete at full size, and the
-flow reaches placement repair. A first clock-tree stage runs but misses the core tree's targets.
-Routing, GDS and the sign-off run are the next work.
+flow reaches placement repair. A first clock-tree stage and global routing run, but the core tree
+misses its targets and its skew breaks timing after global routing. A better core tree, detailed
+routing, GDS and the sign-off run are the next work.
 
 ## Targets and results
 
@@ -34,6 +35,8 @@ placement, with placement parasitics and ideal clocks, so it is not a sign-off f
 | Cells | about 37,000 planned, 74,000 ceiling | 57,723 at synthesis (FILTER_TAPS 3) | synthesis-count |
 | Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 5.210 ns, 3.270 ns (fails) | cts-1 |
 | Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 2.243 ns, 0.296 ns worst lane | cts-1 |
+| Global route after the trees | no overflow | 36 overflows, 5.52 m of wire | groute-1 |
+| Setup at ss and hold at ff on global-route parasitics | ≥ 0 | −5.618 ns, −1.428 ns (fails, core tree skew) | groute-1 |
 | Scan shift through all 13 chains | every chain | 13 of 13 on the placed netlist | make scan-sim on place-1 |
 | Gray bus spread, IR drop, routed timing | see the specification | not measured yet | |
 
