@@ -27,5 +27,5 @@ worst hold endpoints are the SRAM capture flops of the correction banks
 the flops beside them. Global-route parasitics on the long trunk wires add to the spread that run
 cts-1 measured with placement parasitics.
 
-The fix is the core tree of the next CTS run (runs/cts-1.rst), not routing. Detailed routing waits
+The fix is the core tree of the next CTS run (record "Clock trees, first attempt"), not routing. Detailed routing waits
 for it.

@@ -92,7 +92,7 @@ Known weaknesses, found by the bench and by reading the design:
   pass's kill condition, where the specification allows either history outcome (line 291), and a
   clear term of the update's reading flag, whose extra error-bank reads nothing at the ports sees
   (line 186). The draw of `--seed 3` catches 25 of 30, under the 85% bar, and its survivors are
-  listed in runs/mutants.rst: equivalent logic, clock-gate enables, reset release one edge early,
+  listed in the run record "Mutants over three draws": equivalent logic, clock-gate enables, reset release one edge early,
   and the same late-pass case.
 - The four-state reset check covers the core and cfg resets. A lane reset that is never applied
   leaves no unknown at the outputs within its 400 cycles, so that case is not detected.
@@ -101,6 +101,6 @@ Known weaknesses, found by the bench and by reading the design:
 - The learning loop of the bench cases does not converge. The plant model has no memory, so the
   cases check bit-exact behaviour, not convergence.
 - The cell count is 56% over the plan's 37,000, mostly in the demodulator's multipliers, the
-  update's addend buffer and the flip-flop elastic buffers (runs/synthesis-count.rst).
+  update's addend buffer and the flip-flop elastic buffers (run record "First synthesis and the filter size").
 - Global placement takes about 20 minutes on 8 threads, so CI takes about 28 minutes against its
   20-minute aim.
