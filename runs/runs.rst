@@ -78,3 +78,13 @@ Each run has a record in this folder.
      - not run
      - 3,031,816 (design area)
      - groute-1
+   * - cts-2 (a5)
+     - 0f09a13 with the reworked flow/cts.tcl
+     - clock trees and repair
+     - +0.694
+     - 0
+     - 0.045
+     - not run
+     - not run
+     - not read
+     - cts-2

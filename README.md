@@ -33,8 +33,8 @@ placement, with placement parasitics and ideal clocks, so it is not a sign-off f
 | SRAM area | ≥ 2,276,000 um² | 2,276,308 um² | place-1 floorplan |
 | Starting utilization | 45% | 45.00%, die 3,149.16 x 2,102.56 um | place-1 floorplan |
 | Cells | about 37,000 planned, 74,000 ceiling | 57,723 at synthesis (FILTER_TAPS 3) | synthesis-count |
-| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 5.210 ns, 3.270 ns (fails) | cts-1 |
-| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 2.243 ns, 0.296 ns worst lane | cts-1 |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.948 ns, 2.763 ns (fails; 0.615 ns skew without the gate pins) | cts-2 |
+| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 2.259 ns (lane2), 0.400 ns (lane3) worst | cts-2 |
 | Global route after the trees | no overflow | 36 overflows, 5.52 m of wire | groute-1 |
 | Setup at ss and hold at ff on global-route parasitics | ≥ 0 | −5.618 ns, −1.428 ns (fails, core tree skew) | groute-1 |
 | Scan shift through all 13 chains | every chain | 13 of 13 on the placed netlist | make scan-sim on place-1 |
