@@ -63,7 +63,7 @@ First review
      - The core tree's farthest sinks were 3.7 to 4.7 mm from the root.
      - serious
      - Front-end core logic fenced to x 250 to 810, y 430 to 1,460, and a placed trunk.
-     - make check-clock-tree; run cts-1 still misses (5.21 ns insertion at ss)
+     - make check-clock-tree; run cts-2 still misses (4.95 ns insertion at ss)
    * - R8
      - Column c3 ended 0.9 um from the core's east edge, leaving no rows for port 1's right-edge pins.
      - serious
@@ -154,4 +154,4 @@ Second review
      - The trunk's near taps arrive 1.5 ns before the far ones, against a skew limit of 0.7 ns.
      - serious
      - Matched delay at the near taps and one leaf delay target, checked at both corners.
-     - make check-clock-tree; run cts-1 still misses (3.27 ns skew at ss)
+     - make check-clock-tree; run cts-2 still misses (2.76 ns skew at ss, 0.62 ns without the gate pins)
