@@ -105,6 +105,12 @@ top_supply_layer = "met5"
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 
+# Outline fixed at RTL freeze, 3,149.16 x 2,102.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 6621000
+max = 6621600
+
 # Eight 512x32 SRAMs of 683.1 x 416.54 um
 [[goal]]
 figure = "macro_area_um2"
