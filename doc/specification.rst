@@ -357,6 +357,30 @@ pending pass. Steps already issued keep the history that they wrote, and their c
 dropped, so a pass that is cancelled before its sweep has written the history of its first 32 steps. The status pin ``status[5]`` (UPDATE_WRITING) is high in every
 cycle with a correction write.
 
+Recommended settings
+~~~~~~~~~~~~~~~~~~~~
+
+The error points are phase, while the drive sets the beat's phase step, so a drive error shows in e
+as its running sum and the filter must take the difference of neighbouring points. A smoothing
+filter does not converge. Let G be the change of the measured phase step per DAC code (phase LSBs a
+sample, signed), s = L/1024, and d1 the slope of the straight-line fit of the phase step under the
+base drive. The recommended settings are:
+
+.. code-block:: text
+
+   G = (d1 / 2^16) / ((b[1023] - b[0]) / 2^16 / 1023 / s)
+   w = -32767 at i = H-1, 32767 at i = H, 0 elsewhere
+   γ = clamp(round(-2^30 / (G * s * 32767)), -32767, 32767)
+   k = -G * s * 32767 * γ / 2^32
+   α = clamp(round(65536 * (1 - 2 * sqrt(k))), 0, 65535)
+   a = delay from a drive word to the lane sample that the marker aligns with it, in points
+
+k is the share of a step error that one pass removes, and α puts both poles of the two-sweep loop at
+1 − √k. Because γ is held to 16 bits, k cannot exceed a quarter of the magnitude of G·s. On the
+workload case's plant (G = −0.2404, s = 1) the rule gives taps (−32767, 32767, 0), γ 32767, α
+0x827D and a 0, and the reference model's RMS phase error stays below a tenth of the first sweep's
+from sweep 15 on (run record "Learning loop convergence").
+
 Synthesizer
 -----------
 

@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
+import learning
 import marlin_sle_model as model
 
 
@@ -268,6 +269,36 @@ def power_path_gaps(folder):
         if min(monitor) >= 0 or max(monitor) <= 0:
             gaps.append("sweep %d keeps d3 on one side of 0" % k)
     return gaps
+
+
+class Learning(unittest.TestCase):
+    def recommended(self, name):
+        case = learning.bench_case(name)
+        return case, learning.recommended(case.config(), case.base_profile())
+
+    def test_rule_on_the_bench_plant(self):
+        _, config = self.recommended("workload")
+        self.assertEqual((config.advance, config.alpha, config.gamma, config.taps),
+                         (0, 0x827D, 32767, [-32767, 32767, 0]))
+
+    def test_recommended_settings_settle(self):
+        case, config = self.recommended("workload")
+        self.assertEqual(learning.verdict(learning.learning_curve(case, config)), [])
+
+    def test_recommended_settings_settle_at_4096(self):
+        # Opposite interferometer direction and a beat past half the sample rate
+        case, config = self.recommended("sched_4096_a0")
+        self.assertLess(config.gamma, 0)
+        self.assertEqual(learning.verdict(learning.learning_curve(case, config)), [])
+
+    def test_wrong_sign_is_caught(self):
+        case, config = self.recommended("workload")
+        config = learning.read_settings(gen_cases.CASES_DIR / "learning_wrong_sign.txt", config)
+        self.assertEqual(config.gamma, -32767)
+        self.assertNotEqual(learning.verdict(learning.learning_curve(case, config)), [])
+
+    def test_short_curve_fails(self):
+        self.assertNotEqual(learning.verdict([100.0] + [1.0] * (learning.SWEEPS - 2)), [])
 
 
 class Vectors(unittest.TestCase):
