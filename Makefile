@@ -10,10 +10,10 @@ SRAM_MASTER := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl flow/rc.tcl
 BACK_END := flow/back_end.tcl
 
-export BUILD THREADS DESIGN
+export BUILD THREADS DESIGN CI_PLACEMENT
 export TMPDIR := /tmp
 
 # Runs one stage, logging to $(BUILD)/STAGE.log and adding its time and peak memory to $(BUILD)/times.txt
@@ -26,7 +26,7 @@ endef
 RUN_OPENROAD = $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 .PHONY: synth floorplan pdn tap scan_swap global_place scan_stitch place
-.PHONY: ci-place check-floorplan test-check-floorplan clean-flow
+.PHONY: ci-place check-floorplan test-check-floorplan test-check-outline clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -79,7 +79,7 @@ $(BUILD)/8_place.odb: $(BUILD)/7_scan_stitch.odb flow/place.tcl $(SDC) $(SRAM_VI
 
 # CI: the flow through global placement and chain stitching, then its constraint, supply,
 # floorplan and scan checks. An SDC name that matches nothing shows as an STA warning in the log.
-ci-place: $(BUILD)/7_scan_stitch.odb check-floorplan test-check-floorplan
+ci-place: $(BUILD)/7_scan_stitch.odb check-floorplan test-check-floorplan test-check-outline
 	$(call run_stage,ci_func,env MODE=func $(RUN_OPENROAD) flow/ci_checks.tcl)
 	$(call run_stage,ci_shift,env MODE=shift $(RUN_OPENROAD) flow/ci_checks.tcl)
 	@! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD)/ci_func.log $(BUILD)/ci_shift.log \
@@ -90,7 +90,7 @@ ci-place: $(BUILD)/7_scan_stitch.odb check-floorplan test-check-floorplan
 # chains exist once stitched
 check-floorplan: $(BUILD)/7_scan_stitch.odb flow/check_floorplan.tcl $(SRAM_LEF)
 	$(call run_stage,check_floorplan,env CHECK_DESIGN=$(BUILD)/5_scan_swap.odb \
-		CHECK_SECTIONS="settings utilization keepout pins macros layers" $(RUN_OPENROAD) flow/check_floorplan.tcl)
+		CHECK_SECTIONS="settings outline utilization keepout pins macros layers" $(RUN_OPENROAD) flow/check_floorplan.tcl)
 	@tail -1 $(BUILD)/check_floorplan.log
 	$(call run_stage,check_placed,env CHECK_DESIGN=$(BUILD)/7_scan_stitch.odb \
 		CHECK_SECTIONS="keepout pins macros chains layers" $(RUN_OPENROAD) flow/check_floorplan.tcl)
@@ -105,6 +105,16 @@ test-check-floorplan: flow/check_floorplan.tcl tests/cases/floorplan_moved_macro
 	@grep -q "^FAIL macros: u_corr_odd at" $(BUILD)/test_check_floorplan.log \
 		|| { tail -20 $(BUILD)/test_check_floorplan.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan rejects the moved SRAM"
+
+# The floorplan check must reject an outline other than the fixed one
+test-check-outline: flow/check_floorplan.tcl tests/cases/floorplan_wrong_outline.def $(SRAM_LEF)
+	@mkdir -p $(BUILD)
+	@if env CHECK_DESIGN=tests/cases/floorplan_wrong_outline.def CHECK_SECTIONS=outline \
+		$(RUN_OPENROAD) flow/check_floorplan.tcl > $(BUILD)/test_check_outline.log 2>&1; then \
+		echo "check_floorplan passed a wrong outline"; exit 1; fi
+	@grep -q "^FAIL outline: die 0.0 0.0 3157.9 2105.28" $(BUILD)/test_check_outline.log \
+		|| { tail -20 $(BUILD)/test_check_outline.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan rejects the wrong outline"
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -125,13 +135,16 @@ bench:
 early: $(BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.odb -j $(THREADS) --out $(BUILD)/signoff_early
 
-ci: model-check bench ci-place early
+# CI runs the bench beside placement, and places without timing drive (flow/global_place.tcl)
+ci:
+	$(MAKE) -j 3 --output-sync=target CI_PLACEMENT=fast model-check bench ci-place
+	$(MAKE) CI_PLACEMENT=fast early
 	@echo "ci passed"
 
 # Placement picture for the README, drawn by KLayout from the placed DEF
 picture: $(BUILD)/8_place.odb flow/write_def.tcl flow/render_layout.py
 	$(call run_stage,write_def,env DEF_FROM=$(BUILD)/8_place.odb DEF_TO=$(BUILD)/8_place.def $(RUN_OPENROAD) flow/write_def.tcl)
-	klayout -zz -r flow/render_layout.py -rd def_path=$(BUILD)/8_place.def -rd png_path=$(BUILD)/place.png \
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/render_layout.py -rd def_path=$(BUILD)/8_place.def -rd png_path=$(BUILD)/place.png \
 		-rd lefs=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef,$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_KIT_LEF)
 
 # Scan shift through every chain of the placed netlist, then the check's own failing case
@@ -198,11 +211,23 @@ gds: $(BUILD)/final.gds
 $(BUILD)/11_route_drt.odb: $(BUILD)/10_groute.odb flow/detail_route.tcl $(SETTINGS) $(BACK_END)
 	$(call run_stage,11_route,$(RUN_OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl $(SETTINGS) $(BACK_END)
+$(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl flow/reroute.tcl $(SETTINGS) $(BACK_END)
 	$(call run_stage,11_antenna,$(RUN_OPENROAD) flow/antenna.tcl)
 
-$(BUILD)/12_eco.odb: $(BUILD)/11_route.odb flow/eco.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
-	$(call run_stage,12_eco,$(RUN_OPENROAD) flow/eco.tcl)
+# Two ECO rounds, each on parasitics extracted in a session of its own, then the routed timing
+# report on the result
+ECO_DEPS := flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
+$(BUILD)/12_eco_1.odb: $(BUILD)/11_route.odb $(ECO_DEPS)
+	$(call run_stage,12_extract_0,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_0 $(RUN_OPENROAD) flow/extract.tcl)
+	$(call run_stage,12_eco_0,env ECO_ROUND=0 ECO_DB=$< ECO_SPEF=$(BUILD)/12_eco_0 ECO_OUT=$@ $(RUN_OPENROAD) flow/eco.tcl)
+	@grep -E "^ECO" $(BUILD)/12_eco_0.log
+
+$(BUILD)/12_eco.odb: $(BUILD)/12_eco_1.odb $(ECO_DEPS)
+	$(call run_stage,12_extract_1,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_1 $(RUN_OPENROAD) flow/extract.tcl)
+	$(call run_stage,12_eco_1,env ECO_ROUND=1 ECO_DB=$< ECO_SPEF=$(BUILD)/12_eco_1 ECO_OUT=$@ $(RUN_OPENROAD) flow/eco.tcl)
+	@grep -E "^ECO" $(BUILD)/12_eco_1.log
+	$(call run_stage,12_timing,env CORRELATE_DB=$@ CORRELATE_OUT=$(BUILD)/12_timing $(RUN_OPENROAD) flow/correlate.tcl)
+	@grep -E "^corner" $(BUILD)/12_timing.log
 
 $(BUILD)/final.odb: $(BUILD)/12_eco.odb flow/finish.tcl $(SETTINGS) $(BACK_END)
 	$(call run_stage,13_finish,$(RUN_OPENROAD) flow/finish.tcl)
@@ -242,7 +267,7 @@ test-check-gray-bus: $(BUILD)/final.odb flow/gray_bus_check.tcl
 	@echo "gray_bus_check rejects the tightened limits"
 
 final-utilization: $(BUILD)/final.odb flow/check_floorplan.tcl
-	$(call run_stage,final_utilization,env CHECK_DESIGN=$(BUILD)/final.odb CHECK_SECTIONS=final_utilization $(RUN_OPENROAD) flow/check_floorplan.tcl)
+	$(call run_stage,final_utilization,env CHECK_DESIGN=$(BUILD)/final.odb CHECK_SECTIONS="outline final_utilization" $(RUN_OPENROAD) flow/check_floorplan.tcl)
 	@grep -E "^(PASS|FAIL)" $(BUILD)/final_utilization.log
 
 scan-sim-final: $(BUILD)/final.odb tests/scan_shift.py tests/scan_shift_tb.sv
@@ -274,7 +299,19 @@ signoff: $(BUILD)/final.gds
 
 # Routed layout picture for the README, drawn by KLayout from the final DEF (met4 and met5 hidden,
 # so that the supply straps do not cover the cells and the lower routing)
+# The renderer must reject a DEF whose component count disagrees with its header
+.PHONY: test-render
+test-render: flow/render_layout.py tests/cases/render_short_components.def
+	@mkdir -p $(BUILD)
+	@if QT_QPA_PLATFORM=offscreen klayout -z -r flow/render_layout.py -rd def_path=tests/cases/render_short_components.def \
+		-rd png_path=$(BUILD)/test_render.png -rd lefs=$(STREAM_LEFS) > $(BUILD)/test_render.log 2>&1; then \
+		echo "render_layout.py drew a short COMPONENTS section"; exit 1; fi
+	@echo "render_layout.py rejects the short COMPONENTS section"
+
 .PHONY: route-picture
 route-picture: $(BUILD)/final.odb flow/render_layout.py
-	klayout -zz -r flow/render_layout.py -rd def_path=$(BUILD)/final.def -rd png_path=$(BUILD)/route.png \
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/render_layout.py -rd def_path=$(BUILD)/final.def -rd png_path=$(BUILD)/route.png \
 		-rd lefs=$(STREAM_LEFS)
+
+# Hand-off views
+include flow/handoff.mk

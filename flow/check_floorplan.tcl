@@ -1,10 +1,10 @@
 # Holds the flow's settings and a placed design (CHECK_DESIGN, .odb or .def) to the floorplan and
-# scan targets. CHECK_SECTIONS picks some of: settings utilization final_utilization keepout pins macros
-# chains layers.
+# scan targets. CHECK_SECTIONS picks some of: settings outline utilization final_utilization keepout pins
+# macros chains layers.
 source flow/settings.tcl
 
 set design $::env(CHECK_DESIGN)
-set sections {settings utilization final_utilization keepout pins macros chains layers}
+set sections {settings outline utilization final_utilization keepout pins macros chains layers}
 if {[info exists ::env(CHECK_SECTIONS)]} { set sections $::env(CHECK_SECTIONS) }
 
 if {[file extension $design] eq ".def"} {
@@ -44,6 +44,8 @@ set core [box_um [$block getCoreArea]]
 set keepout [dict get $geometry keepout]
 
 # Targets
+set target_die {0.0 0.0 3149.16 2102.56}
+set target_core {10.12 10.88 3139.04 2091.68}
 set target_utilization 0.45
 set target_keepout 350.0
 set target_sides {lanes west dac east north north core_clock south scan south}
@@ -71,6 +73,20 @@ if {"settings" in $sections} {
     foreach {name column row orient} $macro_table {
         result settings [expr {[dict get $target_orients $name] eq $orient}] "$name set to $orient in $column $row"
     }
+}
+
+proc same_box {a b} {
+    foreach x $a y $b {
+        if {$x eq "" || $y eq "" || abs($x - $y) > 0.001} { return 0 }
+    }
+    return 1
+}
+
+if {"outline" in $sections} {
+    result outline [same_box $die_area $target_die] "die setting $die_area, target $target_die"
+    result outline [same_box $core_area $target_core] "core setting $core_area, target $target_core"
+    result outline [same_box $die $target_die] "die $die, target $target_die"
+    result outline [same_box $core $target_core] "core $core, target $target_core"
 }
 
 if {"utilization" in $sections} {

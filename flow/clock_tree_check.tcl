@@ -1,5 +1,6 @@
 # Insertion delay, skew and clock slew of the built trees in one mode (MODE), at every corner
 source flow/settings.tcl
+source flow/clock_latency.tcl
 
 set mode $::env(MODE)
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/9_cts.odb"}]
@@ -35,17 +36,34 @@ read_db $design
 set ::clock_tree_built 1
 read_timing constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
+source flow/rc.tcl
+
+# Extracted parasitics on a routed database, estimates otherwise
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    extract_corners [file join [file dirname $design] clock_tree_check_$mode]
+    puts "parasitics: extracted from the routed wires at the kit's maximum and minimum rules"
+} else {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement (the database is not routed)"
+}
 sta::worst_slack_cmd max
 
-# Sinks: register clock pins, clock gate CLK pins and SRAM clk0 and clk1
+# Sinks: register clock pins and SRAM clk0 and clk1. A clock gate's CLK pin is a through pin of the
+# tree: its arrival is reported, and it is no skew sink.
 set sinks {}
-foreach pin [sta::all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+set gate_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set sinks [get_full_name $pin] $pin
+}
 foreach pin [get_pins -quiet -hierarchical */CLK] {
     if {[string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        dict set sinks [get_full_name $pin] $pin
+        dict set gate_pins [get_full_name $pin] $pin
     }
 }
 foreach inst [[ord::get_db_block] getInsts] {
@@ -56,24 +74,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Late latency of an edge at a pin, for each clock and corner, from the clock edge that launched it
-proc clock_latencies {pin edge} {
-    set found {}
-    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner clock mark]} continue
-        set source [expr {$mark eq "^" ? "rise" : "fall"}]
-        lappend found $clock $corner [expr {([$path arrival] - [[sta::find_clock $clock] time $source]) * 1e9}]
-    }
-    $paths finish
-    return $found
-}
-
 # Sink latencies, rising edge
 foreach {name pin} $sinks {
     foreach {clock corner latency} [clock_latencies $pin rise] {
         dict lappend latencies($clock,$corner) $name $latency
+    }
+}
+foreach {name pin} $gate_pins {
+    foreach {clock corner latency} [clock_latencies $pin rise] {
+        dict lappend gate_latencies($clock,$corner) $name $latency
     }
 }
 
@@ -136,6 +145,11 @@ foreach clock $clocks {
             } else {
                 lappend missed "no tree pins for the slew limit"
             }
+        }
+        if {[info exists gate_latencies($clock,$corner)]} {
+            set gates [dict values $gate_latencies($clock,$corner)]
+            append line [format ", gate CLK pins %d at %.3f to %.3f ns" [llength $gates] \
+                [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates]]
         }
         if {[llength $missed]} {
             puts "FAIL $line: [join $missed {, }]"

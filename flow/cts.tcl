@@ -10,10 +10,10 @@ read_timing constraints/func.sdc
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports test_mode]
 
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_masters
 
 source flow/front_end.tcl
 
@@ -48,27 +48,51 @@ proc delay_stages {prefix count x y input output} {
     }
 }
 
-# Core tree, built by script in five levels below the pin:
-#   root    one clkbuf_16 at the pin, driving one stop in each of channels B and A at the root's x
-#   stops   clkbuf_16s at each stop, each driving a run of the channel's wire to up to two subs
-#   subs    clkbuf_16 at the centre of a group of mids
-#   mids    clkbuf_16 at the centre of a group of leaf drivers
-#   leaves  a clkbuf_8 for up to leaf_size ungated registers and SRAM clock pins, or a clone of a
+# Core tree, built by script below the pin:
+#   port    clkbuf_16s in parallel beside the pin, each driving up to port_fanout trunks
+#   trunk   clkinv_16 stages about trunk_stage um apart along the channels, an even count
+#   points  a clkinv_16 distribution point for a group of subs, placed at their centre
+#   subs    a clkinv_16 at the centre of a group of mids
+#   mids    a clkbuf_16 at the centre of a group of leaf drivers
+#   leaves  a leaf_master buffer for up to leaf_size ungated registers and SRAM clock pins, or a clone of a
 #           clock gate for up to gated_leaf_size of its registers
-# A clock gate's CLK pin is a sink of the tree in its own right, so the gates go to the leaf level:
-# the pin then arrives one leaf stage ahead of the registers, not a whole gated tree ahead. Each
-# clone keeps the gate's enable and test-mode inputs. Every level is clustered by recursive
-# bisection of its sinks' places.
+# Every sink sees an even count of inversions. A gate's CLK pin is a through pin, so the gates go to
+# the leaf level, one clone for each small group of registers, and each clone keeps the gate's
+# enable and test-mode inputs. Levels are clustered by recursive bisection of their sinks' places,
+# and subs and points never group sinks across an SRAM row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set geometry [design_geometry]
 set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]
-set channel_b [expr {([lindex [dict get $geometry macros u_hist_even] 1] + $sram_height \
-    + [lindex [dict get $geometry macros u_err0] 1]) / 2}]
-set channel_a [expr {([lindex [dict get $geometry macros u_err0] 1] + $sram_height \
-    + [lindex [dict get $geometry macros u_err1] 1]) / 2}]
-set root_x [expr {[[[$block findBTerm core_clk] getBBox] xMin] / double($dbu)}]
-set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
+set sram_width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($dbu)}]
+set macro_x {}
+foreach name {u_hist_even u_hist_odd u_corr_odd} { lappend macro_x [lindex [dict get $geometry macros $name] 0] }
+lassign $macro_x c1_x c2_x c3_x
+set r3_top [expr {[lindex [dict get $geometry macros u_hist_even] 1] + $sram_height}]
+set r2_bottom [lindex [dict get $geometry macros u_err0] 1]
+set r2_top [expr {$r2_bottom + $sram_height}]
+set r1_bottom [lindex [dict get $geometry macros u_err1] 1]
+set r1_top [expr {$r1_bottom + $sram_height}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+
+# Channel centres, and the gaps between columns that join them
+set channel_y [dict create B [expr {($r3_top + $r2_bottom) / 2}] A [expr {($r2_top + $r1_bottom) / 2}] \
+    N [expr {($r1_top + $core_top) / 2}]]
+set gap_x [list [expr {$c1_x + $sram_width + ($c2_x - $c1_x - $sram_width) / 2}] \
+    [expr {$c2_x + $sram_width + ($c3_x - $c2_x - $sram_width) / 2}]]
+set front_x [expr {[lindex [dict get $geometry fence] 2] + ($c1_x - [lindex [dict get $geometry fence] 2]) / 2}]
+set pin_box [[$block findBTerm core_clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
+
+# Region of a point: the front end west of column c1, else the channel or band it lies in
+proc region_of {x y} {
+    global c1_x r2_bottom r1_bottom
+    if {$x < $c1_x} { return F }
+    if {$y < $r2_bottom} { return B }
+    if {$y < $r1_bottom} { return A }
+    return N
+}
 
 # Place of an iterm in um: the instance's origin, or the pin's centre on a macro
 proc iterm_place {iterm} {
@@ -103,6 +127,15 @@ proc bisect {items size extent} {
         [bisect [lrange $sorted $split end] $size $extent]]
 }
 
+# Bisection within each region
+proc bisect_by_region {items size extent} {
+    set by_region [dict create]
+    foreach item $items { dict lappend by_region [region_of [lindex $item 1] [lindex $item 2]] $item }
+    set groups {}
+    dict for {region members} $by_region { lappend groups {*}[bisect $members $size $extent] }
+    return $groups
+}
+
 proc group_centre {group} {
     set sum_x 0.0
     set sum_y 0.0
@@ -110,15 +143,22 @@ proc group_centre {group} {
     return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
-# A clock buffer of a given master at a point in um, driving a new net; returns its input iterm
-proc tree_buffer {master name x y} {
+# A clock cell of a given master at a point in um, driving a new net; returns its input iterm
+proc tree_cell {master name x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm X] connect [clock_net $name]
+    set output [expr {[string match clkinv_* $master] ? "Y" : "X"}]
+    [$inst findITerm $output] connect [clock_net $name]
     return [$inst findITerm A]
+}
+proc output_net {input} {
+    set inst [$input getInst]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm Y] }
+    return [$output getNet]
 }
 
 # Sinks come off the pin's net: clock gates, SRAM clock pins and ungated registers
@@ -141,8 +181,8 @@ set leaf_inputs {}
 set leaf_count 0
 foreach group [bisect $plain $leaf_size $leaf_extent] {
     lassign [group_centre $group] x y
-    set input [tree_buffer clkbuf_8 core_leaf_$leaf_count $x $y]
-    set net [[[$input getInst] findITerm X] getNet]
+    set input [tree_cell $leaf_master core_leaf_$leaf_count $x $y]
+    set net [output_net $input]
     foreach item $group { [lindex $item 0] connect $net }
     lappend leaf_inputs [list $input $x $y]
     incr leaf_count
@@ -184,59 +224,110 @@ foreach gate $gates {
 }
 puts "core leaves: $leaf_count buffers, [llength $gates] clock gates with $clone_count clones"
 
-# Mids and subs
-proc tree_level {prefix inputs size extent {place_y ""}} {
+# Mids, subs and distribution points
+proc tree_level {prefix master groups} {
     set outputs {}
     set count 0
-    foreach group [bisect $inputs $size $extent] {
+    foreach group $groups {
         lassign [group_centre $group] x y
-        if {$place_y ne ""} { set y [$place_y $x $y] }
-        set input [tree_buffer clkbuf_16 ${prefix}_$count $x $y]
-        set net [[[$input getInst] findITerm X] getNet]
+        set input [tree_cell $master ${prefix}_$count $x $y]
+        set net [output_net $input]
         foreach item $group { [lindex $item 0] connect $net }
         lappend outputs [list $input $x $y]
         incr count
     }
-    puts "core $prefix: $count buffers"
+    puts "core $prefix: $count cells"
     return $outputs
 }
-set mids [tree_level core_mid $leaf_inputs $mid_size $mid_extent]
+set mids [tree_level core_mid clkbuf_16 [bisect $leaf_inputs $mid_size $mid_extent]]
+set subs [tree_level core_sub clkinv_16 [bisect_by_region $mids $sub_size $sub_extent]]
+set points [tree_level core_point clkinv_16 [bisect_by_region $subs $point_size $point_extent]]
 
-# Subs sit at their mids' centre. The pin drives a root buffer for each sub beside it. Each root
-# drives its sub's wire alone, with a repeater every repeat_distance um along the path north from
-# the pin and then west, so that no buffer drives more than one long wire.
-set subs [tree_level core_sub $mids $sub_size $sub_extent]
-set port_out $port_net
-set root_count 0
-set repeater_count 0
-foreach sub [lsort -real -decreasing -index 1 $subs] {
-    lassign $sub sub_input sub_x sub_y
-    set x [expr {$root_x - 6.0 - 12.0 * ($root_count / 2)}]
-    set y [expr {$root_y + 6.0 * ($root_count % 2)}]
-    set input [tree_buffer clkbuf_16 core_root_$root_count $x $y]
-    $input connect $port_out
-    set net [[[$input getInst] findITerm X] getNet]
-    # Repeaters along the path: north to the sub's row, then west
-    set north [expr {abs($sub_y - $y)}]
-    set west [expr {abs($x - $sub_x)}]
-    set length [expr {$north + $west}]
-    set count [expr {int($length / $repeat_distance)}]
-    for {set index 1} {$index <= $count} {incr index} {
-        set along [expr {$length * $index / ($count + 1.0)}]
-        if {$along <= $north} {
-            set point [list $x [expr {$y + ($sub_y > $y ? 1 : -1) * $along}]]
-        } else {
-            set point [list [expr {$x + ($sub_x > $x ? 1 : -1) * ($along - $north)}] $sub_y]
+# Trunk path from the pin to a point: north to channel B, along it, and up a column gap or the
+# front end's edge to the point's channel, then to the point. Points south of channel B lie east of
+# row R3 and are reached directly.
+proc trunk_path {x y} {
+    global pin_x pin_y channel_y gap_x front_x r3_top c2_x sram_width
+    set path [list [list $pin_x $pin_y] [list $pin_x [dict get $channel_y B]]]
+    set region [region_of $x $y]
+    if {$region eq "A" || $region eq "N"} {
+        set best ""
+        foreach gap $gap_x {
+            if {$best eq "" || abs($gap - $x) < abs($best - $x)} { set best $gap }
         }
-        set repeater [tree_buffer clkbuf_16 core_repeat_$repeater_count {*}$point]
-        $repeater connect $net
-        set net [[[$repeater getInst] findITerm X] getNet]
-        incr repeater_count
+        lappend path [list $best [dict get $channel_y B]] [list $best [dict get $channel_y $region]] \
+            [list $x [dict get $channel_y $region]]
+    } elseif {$region eq "B" && $y < $r3_top && $x > $c2_x + $sram_width} {
+        set path [list [list $pin_x $pin_y] [list $pin_x $y]]
+    } elseif {$region eq "F"} {
+        lappend path [list $front_x [dict get $channel_y B]] [list $front_x $y]
+    } else {
+        lappend path [list $x [dict get $channel_y B]]
     }
-    $sub_input connect $net
-    incr root_count
+    lappend path [list $x $y]
+    return $path
 }
-puts "core roots: $root_count, with $repeater_count repeaters"
+
+# Point at a distance along a path
+proc along_path {path distance} {
+    for {set index 1} {$index < [llength $path]} {incr index} {
+        lassign [lindex $path [expr {$index - 1}]] x1 y1
+        lassign [lindex $path $index] x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$distance <= $length || $index == [llength $path] - 1} {
+            set fraction [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+            return [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+}
+proc path_length {path} {
+    set total 0.0
+    for {set index 1} {$index < [llength $path]} {incr index} {
+        lassign [lindex $path [expr {$index - 1}]] x1 y1
+        lassign [lindex $path $index] x2 y2
+        set total [expr {$total + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+    return $total
+}
+
+# Port buffers in parallel at the pin, each driving the first stages of up to port_fanout trunks,
+# then one trunk for each point with an even count of stages
+set ordered {}
+foreach point $points {
+    lassign $point point_input point_x point_y
+    lappend ordered [list $point [region_of $point_x $point_y] $point_x]
+}
+set ordered [lmap item [lsort -index 1 [lsort -real -index 2 $ordered]] { lindex $item 0 }]
+set trunk_count 0
+set point_index 0
+foreach point $ordered {
+    lassign $point point_input point_x point_y
+    if {$point_index % $port_fanout == 0} {
+        set port_index [expr {$point_index / $port_fanout}]
+        set port_input [tree_cell clkbuf_16 core_port_$port_index [expr {$pin_x - 6.0 - 12.0 * $port_index}] $pin_y]
+        $port_input connect $port_net
+        set port_out [output_net $port_input]
+    }
+    set path [trunk_path $point_x $point_y]
+    set length [path_length $path]
+    set stages [expr {max(2, int(ceil($length / $trunk_stage)))}]
+    if {$stages % 2} { incr stages }
+    set net $port_out
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set spot [along_path $path [expr {$length * $stage / double($stages)}]]
+        if {$stage == 0} { set spot [list [expr {[lindex $spot 0] - 12.0 * ($point_index / 2)}] [expr {[lindex $spot 1] + 8.0 + 6.0 * ($point_index % 2)}]] }
+        set input [tree_cell clkinv_16 core_trunk_${point_index}_$stage {*}$spot]
+        $input connect $net
+        set net [output_net $input]
+        incr trunk_count
+    }
+    $point_input connect $net
+    puts [format "core point %d at %.0f %.0f (%s): trunk %.0f um in %d stages" $point_index $point_x $point_y \
+        [region_of $point_x $point_y] $length $stages]
+    incr point_index
+}
+puts "core trunk: $trunk_count stages for [llength $points] points, [expr {$port_index + 1}] port buffers"
 
 
 # A clkbuf_16 at each lane and cfg clock port, whose net then takes the tree
@@ -283,8 +374,8 @@ join_front_end
 detailed_placement
 estimate_parasitics -placement
 
-# Sinks below a net of the core tree: register and SRAM clock pins, and clock gate CLK pins, whose
-# gated nets are followed
+# Sinks below a net of the core tree: register and SRAM clock pins. A clock gate's CLK pin is a
+# through pin, and its gated net is followed.
 proc tree_sinks {net} {
     set found {}
     set pending [list $net]
@@ -295,11 +386,10 @@ proc tree_sinks {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
-                lappend pending [[$inst findITerm X] getNet]
+            if {[regexp {^sky130_fd_sc_hd__clk(buf|inv)_} $master]} {
+                lappend pending [output_net $iterm]
             } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
-                lappend found $iterm
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
                     lappend pending [[$inst findITerm GCLK] getNet]
                 }
             } else {
@@ -310,19 +400,21 @@ proc tree_sinks {net} {
     return $found
 }
 
-# Slow-corner latency range below each sub
+# Slow-corner latency range below each distribution point
 set sink_pins {}
-foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK] \
-        [get_pins -quiet -hierarchical */clk0] [get_pins -quiet -hierarchical */clk1]] {
-    dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet -hierarchical */clk0] \
+        [get_pins -quiet -hierarchical */clk1]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} continue
+    dict set sink_pins $iterm $pin
 }
-proc sub_latencies {} {
-    global subs sink_pins
+proc point_latencies {} {
+    global points sink_pins
     set result {}
-    foreach sub $subs {
-        set input [lindex $sub 0]
+    foreach point $points {
+        set input [lindex $point 0]
         set values {}
-        foreach iterm [tree_sinks [[[$input getInst] findITerm X] getNet]] {
+        foreach iterm [tree_sinks [output_net $input]] {
             if {![dict exists $sink_pins $iterm]} continue
             lappend values [get_property [dict get $sink_pins $iterm] arrival_max_rise]
         }
@@ -331,25 +423,25 @@ proc sub_latencies {} {
     return $result
 }
 
-# Balancing at the slow corner, in up to balance_passes passes: a sub whose latest sink lags the
-# target by half a balancing stage or more gets clkbuf_16 stages between its feed and its input.
-# The target is the latest sub's latest sink before the first pass.
+# Balancing of the points at the slow corner, in up to balance_passes passes: a point whose latest
+# sink lags the target by a balancing stage or more gets as many clkbuf_16 stages as fit the gap
+# between its trunk and its input. The target is the latest point's latest sink before the first pass.
 set balance_count 0
-proc balance_subs {target} {
-    global subs balance_stage balance_count
-    set latencies [sub_latencies]
+proc balance_points {target} {
+    global points balance_stage balance_count
+    set latencies [point_latencies]
     set inserted 0
-    foreach sub $subs {
-        lassign $sub input x y
+    foreach point $points {
+        lassign $point input x y
         set name [[$input getInst] getName]
         lassign [dict get $latencies $name] low high count
-        set stages [expr {int(($target - $high) / $balance_stage + 0.5)}]
-        puts [format "balance %-12s %4d sinks, %.3f to %.3f ns, %d stages" $name $count $low $high $stages]
+        set stages [expr {int(floor(($target - $high) / $balance_stage))}]
+        puts [format "balance %-14s %5d sinks, %.3f to %.3f ns, %d stages" $name $count $low $high $stages]
         if {$stages <= 0} continue
         set feed [$input getNet]
         $input disconnect
         set net [clock_net core_balance_$balance_count]
-        delay_stages core_balance_$balance_count $stages [expr {$x + 15.0}] [expr {$y + 10.0 + 6.0 * $balance_count}] $feed $net
+        delay_stages core_balance_$balance_count $stages [expr {$x + 15.0}] [expr {$y + 10.0}] $feed $net
         $input connect $net
         incr balance_count
         incr inserted $stages
@@ -357,19 +449,69 @@ proc balance_subs {target} {
     return $inserted
 }
 set target 0.0
-dict for {name range} [sub_latencies] { set target [expr {max($target, [lindex $range 1])}] }
+dict for {name range} [point_latencies] { set target [expr {max($target, [lindex $range 1])}] }
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
     puts [format "balance pass %d, target %.3f ns" $pass $target]
-    if {![balance_subs $target]} break
+    if {![balance_points $target]} break
     join_front_end
     detailed_placement
     estimate_parasitics -placement
 }
-dict for {name range} [sub_latencies] {
-    puts [format "balanced %-12s %4d sinks, %.3f to %.3f ns" $name [lindex $range 2] {*}[lrange $range 0 1]]
+dict for {name range} [point_latencies] {
+    puts [format "balanced %-14s %5d sinks, %.3f to %.3f ns" $name [lindex $range 2] {*}[lrange $range 0 1]]
 }
-set core_tree_cells [get_cells {core_root_* core_repeat_* core_sub_* core_mid_* core_leaf_* core_balance_*}]
+
+# Every sink must see an even count of inversions
+proc inversions_to {iterm} {
+    set count 0
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getName] ne "core_clk"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__clkinv_* $master]} { incr count }
+        set net [[$inst findITerm [expr {[string match *sdlclkp* $master] ? "CLK" : "A"}]] getNet]
+    }
+    return $count
+}
+set odd 0
+foreach point $points {
+    foreach iterm [tree_sinks [output_net [lindex $point 0]]] {
+        if {[inversions_to $iterm] % 2} { incr odd }
+    }
+}
+if {$odd} { error "$odd core clock sinks see an odd count of inversions" }
+puts "core sinks with an odd count of inversions: 0"
+
+set core_tree_cells [get_cells {core_port_* core_trunk_* core_point_* core_sub_* core_mid_* core_leaf_* core_balance_*}]
 set_dont_touch $core_tree_cells
+
+# Registers on port paths against the mean arrival at the slow corner, since sign-off holds them
+# within 500 ps of it
+set core_sinks {}
+foreach point $points {
+    foreach iterm [tree_sinks [output_net [lindex $point 0]]] {
+        if {[dict exists $sink_pins $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+            dict set core_sinks [get_full_name [dict get $sink_pins $iterm]] [get_property [dict get $sink_pins $iterm] arrival_max_rise]
+        }
+    }
+}
+set total 0.0
+dict for {name arrival} $core_sinks { set total [expr {$total + $arrival}] }
+set mean [expr {$total / [dict size $core_sinks]}]
+set worst_offset 0.0
+set worst_register ""
+set port_cells [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+foreach cell $port_cells {
+    set name [get_full_name $cell]/CLK
+    if {![dict exists $core_sinks $name]} continue
+    set offset [expr {[dict get $core_sinks $name] - $mean}]
+    if {abs($offset) > abs($worst_offset)} { set worst_offset $offset; set worst_register $name }
+}
+puts [format "core registers: mean arrival %.3f ns at the slow corner; worst port register %s at %+.3f ns" \
+    $mean $worst_register $worst_offset]
 
 # The core tree's slowest path at the slow corner, stage by stage
 set latest ""

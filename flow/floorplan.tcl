@@ -30,27 +30,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Outline
-# The core is (cells + SRAMs) / utilization plus the keep-out's share of the core, and the die
-# is the core plus its margin at 3:2. Solve (a*h - 2m)(h - 2m) = core area for the die height h.
-# The core's corner then moves up to the next site and row, since the tools snap it there.
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set keepout_in_core [expr {($pll_keepout - $margin_x) * ($pll_keepout - $margin_y)}]
-set core_area [expr {($cell_area + $sram_area) / $utilization + $keepout_in_core}]
-set a $aspect_ratio
-set m $core_margin
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {round(($core_area / $core_height) / $site_width) * $site_width}]
-set die [list 0.0 0.0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
-set core [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
-initialize_floorplan -die_area $die -core_area $core -site $site
+# Outline, fixed
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform/make_tracks.tcl
 
 set core_box [$block getCoreArea]
-if {abs([$core_box dx] / double($dbu) - $core_width) > 0.01 || abs([$core_box dy] / double($dbu) - $core_height) > 0.01} {
-    error "core came out as [$core_box dx] x [$core_box dy]"
+set die_box [$block getDieArea]
+foreach {name box expected} [list die $die_box $die_area core $core_box $core_area] {
+    set got [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    foreach a $got b $expected {
+        if {abs($a - $b) > 0.001} { error "$name came out as $got, not $expected" }
+    }
 }
 set geometry [design_geometry]
 
@@ -118,9 +108,14 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 
 # Report
 set report [open $build/2_floorplan.rpt w]
-puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" [lindex $die 2] [lindex $die 3] $core_width $core_height]
+lassign $die_area die_x1 die_y1 die_x2 die_y2
+lassign $core_area core_x1 core_y1 core_x2 core_y2
+set keepout_in_core [expr {max(0, $core_x2 - ($die_x2 - $pll_keepout)) * max(0, ($die_y1 + $pll_keepout) - $core_y1)}]
+set core_free [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $keepout_in_core}]
+puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] \
+    [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}]]
 puts $report [format "cells after scan %.0f um2, SRAMs %.0f um2, keep-out in core %.0f um2" $cell_area $sram_area $keepout_in_core]
-puts $report [format "utilization %.2f%%" [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height - $keepout_in_core)}]]
+puts $report [format "utilization %.2f%%" [expr {100 * ($cell_area + $sram_area) / $core_free}]]
 dict for {name spot} [dict get $geometry macros] {
     lassign $spot x y orient
     puts $report [format "macro %s at %.2f %.2f %s" $name $x $y $orient]

@@ -3,7 +3,7 @@ source flow/settings.tcl
 
 read_db $build/5_scan_swap.odb
 read_timing constraints/func.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
@@ -26,7 +26,13 @@ foreach inst [$block getInsts] {
 }
 puts "front-end cells fenced: $fenced"
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# CI_PLACEMENT=fast leaves timing-driven placement out: CI checks the floorplan, pins, chains and
+# constraints on this database, none of which depends on it, and it took 17 of CI's 34 minutes
+if {[info exists ::env(CI_PLACEMENT)] && $::env(CI_PLACEMENT) eq "fast"} {
+    global_placement -density $place_density -pad_left 1 -pad_right 1
+} else {
+    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+}
 global_connect
 
 estimate_parasitics -placement

@@ -11,11 +11,28 @@ read_timing constraints/func.sdc
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_masters
 source flow/front_end.tcl
+
+# Trunk nets at double width and spacing
+set rule_width {}
+set rule_spacing {}
+foreach {layer values} $trunk_rule {
+    lappend rule_width $layer:[lindex $values 0]
+    lappend rule_spacing $layer:[lindex $values 1]
+}
+create_ndr -name clock_trunk -width [join $rule_width] -spacing [join $rule_spacing]
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^core_(port_[0-9]+|trunk_[0-9]+_[0-9]+)_net$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "trunk nets under the double rule: $trunk_nets"
 
 # Lower layers lose more capacity to cell pins and the met1 rails
 foreach {layer adjustment} $route_adjustments {
@@ -29,9 +46,23 @@ foreach corner $corners {
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Timing repair on global-route parasitics; moved and new cells are rerouted incrementally. Design
-# repair stays with the clock tree stage: on global-route parasitics it made no progress in 40
-# minutes on 66,000 nets.
+# Slew and capacitance repair on global-route parasitics, which see the detours round the SRAMs
+# that placement estimates miss. It runs outside incremental routing, since rerouting after every
+# buffer made no progress in 40 minutes, so the design is then routed again from scratch.
+sta::redirect_file_begin $build/10_groute_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+join_front_end
+detailed_placement
+global_route -congestion_report_file $build/10_groute_congestion_second.rpt -allow_congestion
+estimate_parasitics -global_routing
+foreach corner $corners {
+    puts [format "after design repair, corner %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Timing repair; moved and new cells are rerouted incrementally
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
@@ -39,8 +70,10 @@ join_front_end
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/10_groute_congestion_repaired.rpt -allow_congestion
 
-# Antenna repair waits for detailed routing: on the guides it found 1,647 nets and inserted 7,114
-# diodes, and the router's rerouting of them had not ended after 35 minutes
+# Antennas: jumpers to a higher layer in the guides here, and diodes after detailed routing. On the
+# guides, diodes alone came to 7,114, and the router's rerouting of them had not ended after 35
+# minutes.
+repair_antennas -jumper_only -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
 

@@ -16,19 +16,15 @@ read_db $design
 set ::clock_tree_built 1
 read_timing constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef [file join [file dirname $design] gray_bus_check.spef]
-    write_spef $spef
-    foreach corner $corners { read_spef -corner $corner $spef }
-    puts "parasitics: extracted from the routed wires"
+    extract_corners [file join [file dirname $design] gray_bus_check]
+    puts "parasitics: extracted from the routed wires at the kit's maximum and minimum rules"
 } else {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     estimate_parasitics -placement

@@ -9,7 +9,7 @@ read_timing constraints/func.sdc
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports test_mode]
 
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 estimate_parasitics -placement
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 puts "repair cells joining the front-end fence: $joined"
 
 # Legalization
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_masters
 detailed_placement
 optimize_mirroring
 check_placement -verbose

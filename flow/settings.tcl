@@ -22,6 +22,13 @@ set corner_lib(fast) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_lib(slow) $build/lib/${sram_master}_slow.lib
 set sram_lib(fast) $build/lib/${sram_master}_fast.lib
 
+# Extraction as sign-off's: the kit's maximum rules at the slow corner and its minimum rules at the
+# fast corner, and each via layer's cut resistance in ohm. The platform's technology LEF gives via3
+# and via4 far less (0.38 and 0.006 ohm).
+set rcx_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # Cells that placement and repair must not add
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
@@ -40,11 +47,13 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
 # Floorplan
-# Utilization counts standard cells after scan insertion plus the SRAMs, over the core less the
-# part of the PLL keep-out inside it.
+# The outline is fixed since the RTL freeze, in um. It is what 45% utilization at 3:2 gave for the
+# frozen netlist: standard cells after scan insertion plus the SRAMs, over the core less the part of
+# the PLL keep-out inside it.
+set die_area {0.0 0.0 3149.16 2102.56}
+set core_area {10.12 10.88 3139.04 2091.68}
 set utilization 0.45
 set aspect_ratio 1.5
-set core_margin 10.0
 set site unithd
 set pll_keepout 350.0
 
@@ -71,11 +80,17 @@ set macro_table {
 set macro_halo 2.0
 set row_min_width 20.0
 
-# Front-end fence
-# The front-end units are fenced from 240 um inside the core's west edge to the front end's east
-# side, and from channel B up to channel A, to keep them within the core tree's insertion cap.
+# Front-end fence and core reach
+# Every core-clocked cell must lie within core_reach um (Manhattan) of the core clock pin, which
+# keeps the tree's insertion under its cap. At 3,500 um the fence held the front end at 59%, over
+# the placement density, so the reach is 3,600 um, where the fence holds it at 52%. The front end is fenced from front_fence_west um inside
+# the core's west edge to its east side, on the core's south edge, and as tall as that reach allows.
+# No placement blockage holds other logic within the reach: global placement counts every blockage
+# in the core as fixed area inside the fence, which then never converged. The clock tree check
+# reads the result.
 set front_units {u_lane0_fifo u_lane1_fifo u_lane2_fifo u_lane3_fifo u_deskew u_demod u_cordic u_unwrap}
-set front_fence_west 240.0
+set front_fence_west 20.0
+set core_reach 3600.0
 
 # Pin groups; their edges and spans come from floorplan_geometry
 set pin_groups {
@@ -85,7 +100,7 @@ set pin_groups {
     core_clock {core_clk core_rst_n}
     scan       {scan_en test_mode scan_in* scan_out*}
 }
-set lane_span {450.0 950.0}
+set lane_span {250.0 700.0}
 set core_clock_pin_width 60.0
 
 # Power grid
@@ -108,6 +123,20 @@ set scan_chains {
 set scan_enable scan_en
 set sync_first_stage meta_q
 
+# Legalization padding in sites, left and right. conb_1 and and2_0 each broke npc.2 beside a
+# neighbour (and2_0 with buf_1 on its left three times in run signoff-1), so every legalization pads
+# them.
+set padded_masters {
+    sky130_fd_sc_hd__conb_1 {1 1}
+    sky130_fd_sc_hd__and2_0 {1 0}
+}
+proc pad_masters {} {
+    global padded_masters
+    foreach {master sites} $padded_masters {
+        set_placement_padding -masters $master -left [lindex $sites 0] -right [lindex $sites 1]
+    }
+}
+
 # Placement repair
 set setup_margin 0.0
 set slew_margin 10
@@ -125,7 +154,7 @@ proc scan_twin {master} {
 # the pin spans. Macro corners snap to the site and row grid.
 proc floorplan_geometry {die core site_width row_height macro_width macro_height} {
     global east_strip column_gaps front_gap north_band channel_share macro_table
-    global pll_keepout front_fence_west lane_span core_clock_pin_width
+    global pll_keepout front_fence_west lane_span core_clock_pin_width core_reach
     lassign $die die_llx die_lly die_urx die_ury
     lassign $core llx lly urx ury
 
@@ -152,9 +181,15 @@ proc floorplan_geometry {die core site_width row_height macro_width macro_height
     }
 
     set front_east [expr {$x(c1) - $front_gap}]
-    set fence [list [expr {$llx + $front_fence_west}] [expr {$lly + $macro_height}] $front_east $y(R1)]
     set keepout [list [expr {$die_urx - $pll_keepout}] $die_lly $die_urx [expr {$die_lly + $pll_keepout}]]
     set keepout_west [lindex $keepout 0]
+    set clock_x [expr {$keepout_west - $core_clock_pin_width / 2}]
+
+    # Fence and blockages from the reach, on the row grid
+    set fence_west [expr {$llx + $front_fence_west}]
+    set fence_top [expr {$die_lly + $core_reach - ($clock_x - $fence_west)}]
+    set fence_top [expr {$lly + floor(($fence_top - $lly) / $row_height) * $row_height}]
+    set fence [list $fence_west $lly $front_east $fence_top]
 
     set spans [dict create \
         lanes [list west {*}$lane_span] \
