@@ -136,9 +136,10 @@ early: $(BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.odb -j $(THREADS) --out $(BUILD)/signoff_early
 
 # CI runs the bench beside placement, and places without timing drive (flow/global_place.tcl)
+CI_THREADS ?= 6
 ci:
-	$(MAKE) -j 3 --output-sync=target CI_PLACEMENT=fast model-check bench ci-place
-	$(MAKE) CI_PLACEMENT=fast early
+	$(MAKE) -j 3 --output-sync=target CI_PLACEMENT=fast THREADS=$(CI_THREADS) model-check bench ci-place
+	$(MAKE) CI_PLACEMENT=fast THREADS=$(CI_THREADS) early
 	@echo "ci passed"
 
 # Placement picture for the README, drawn by KLayout from the placed DEF
