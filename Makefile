@@ -162,7 +162,7 @@ scan-sim: $(BUILD)/8_place.odb flow/write_netlist.tcl tests/scan_shift.py tests/
 	@echo "scan_shift.py rejects the swapped chain"
 
 # Four-state reset simulation of the RTL, then the check's own failing case
-four-state: tests/four_state.py tests/four_state_tb.sv $(DESIGN) $(RTL)
+four-state: tests/four_state.py tests/four_state_tb.sv tests/cases/four_state_lane_reset_missing.txt $(DESIGN) $(RTL)
 	$(PYTHON) tests/four_state.py --design $(DESIGN) --work $(BUILD)/four_state
 	@if $(PYTHON) tests/four_state.py --design $(DESIGN) --work $(BUILD)/four_state_no_cfg_reset \
 		--never-reset cfg_rst_n > $(BUILD)/four_state_no_cfg_reset.log 2>&1; then \
@@ -170,6 +170,13 @@ four-state: tests/four_state.py tests/four_state_tb.sv $(DESIGN) $(RTL)
 	@grep -q "^UNKNOWN cfg_ack" $(BUILD)/four_state_no_cfg_reset.log \
 		|| { tail -20 $(BUILD)/four_state_no_cfg_reset.log; echo "four_state.py failed for another reason"; exit 1; }
 	@echo "four_state.py rejects the design without a cfg reset"
+	@if $(PYTHON) tests/four_state.py --design $(DESIGN) --work $(BUILD)/four_state_no_lane_reset \
+		--case tests/cases/four_state_lane_reset_missing.txt > $(BUILD)/four_state_no_lane_reset.log 2>&1; then \
+		echo "four_state.py passed a design whose lane2_rst_n was never asserted"; exit 1; fi
+	@grep -q "^UNKNOWN lane2 write pointer" $(BUILD)/four_state_no_lane_reset.log \
+		&& grep -q "^NOT ALIGNED" $(BUILD)/four_state_no_lane_reset.log \
+		|| { tail -20 $(BUILD)/four_state_no_lane_reset.log; echo "four_state.py failed for another reason"; exit 1; }
+	@echo "four_state.py rejects the design without a lane reset"
 
 # Clock trees, and our own insertion and skew check
 .PHONY: cts check-clock-tree test-check-clock-tree

@@ -82,9 +82,17 @@ module sle_sram #(
   end
 
   // A port 1 read of the word that port 0 writes in the same cycle returns
-  // undefined data from the macro.
+  // undefined data from the macro. The check waits for a cycle with both
+  // ports idle, which the core reset gives, because before reset has acted the
+  // engine's state is arbitrary and from all ones both ports hit word 511.
+  logic unchecked_q;
+
   always_ff @(posedge clk) begin
-    if (p0_select && p0_we && p1_select) begin
+    unchecked_q <= unchecked_q & (p0_select | p1_select);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unchecked_q && p0_select && p0_we && p1_select) begin
       assert (p0_addr != p1_addr);
     end
   end

@@ -44,3 +44,25 @@ the keep-out's share; ``make check-floorplan`` on the release build):
 
 From here a change to ``rtl/`` needs a reason from a report, a review or a failing test, named in
 its commit and in this folder.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Reason
+     - Effect on the netlist
+   * - rtl/sle_sram.sv
+     - the same-word assertion checks only after the first cycle with both ports idle, which the
+       core reset gives
+     - the bench from an all-ones start stopped at 6 ns on that assertion, before reset had acted
+     - none: the flag feeds only the assertion, and synthesis gives the same cells, numbered
+       differently (3 cells renamed in the synthesized netlist)
+
+The run-1 register-port read path (run signoff-1: −2.502 ns at ss from u_corr_even's capture
+flops into u_regport) called for no pipeline stage: its time went into one 1.26 pF net from a
+buf_4 that routing had taken round the SRAM row, which design repair on global-route parasitics
+now buffers. The path is read again on the closure run.

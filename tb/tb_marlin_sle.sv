@@ -162,7 +162,13 @@ module tb_marlin_sle;
   int segment_source [MAX_SEGMENTS];
   logic [3:0] segment_drop [MAX_SEGMENTS];
   bit segment_sparse [MAX_SEGMENTS];
+  int segment_sparse_period [MAX_SEGMENTS];
+  int segment_dense_from [MAX_SEGMENTS];
+  int segment_dense_period [MAX_SEGMENTS];
   bit sparse_next = 0;
+  int sparse_period_next = 20;
+  int dense_from_next = -1;
+  int dense_period_next = 2;
   bit segment_seen [MAX_SEGMENTS];
   longint segment_pin_cycle [MAX_SEGMENTS];
   int marker_queue [$];
@@ -187,7 +193,11 @@ module tb_marlin_sle;
     if (segment_drop[segment][lane]) begin
       word[14] = 1'b0;
     end
-    if (segment_sparse[segment] && offset % 20 != 0) begin
+    // A sparse segment sends one valid word in each period, and from its dense offset on one in each
+    // dense period
+    if (segment_sparse[segment] && segment_dense_from[segment] >= 0 && offset >= segment_dense_from[segment]) begin
+      word[15] = (offset - segment_dense_from[segment]) % segment_dense_period[segment] == 0;
+    end else if (segment_sparse[segment] && offset % segment_sparse_period[segment] != 0) begin
       word[15] = 1'b0;
     end
     return word;
@@ -329,7 +339,13 @@ module tb_marlin_sle;
     segment_source[segments] = source;
     segment_drop[segments] = drop;
     segment_sparse[segments] = sparse_next;
+    segment_sparse_period[segments] = sparse_period_next;
+    segment_dense_from[segments] = dense_from_next;
+    segment_dense_period[segments] = dense_period_next;
     sparse_next = 0;
+    sparse_period_next = 20;
+    dense_from_next = -1;
+    dense_period_next = 2;
     segment_seen[segments] = 0;
     segment_pin_cycle[segments] = -1;
     segments++;

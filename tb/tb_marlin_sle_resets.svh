@@ -325,6 +325,82 @@
     flags_expect(8'h00, "invalid words");
   endtask
 
+  // Event controls take constant lane numbers only
+  task automatic lane_edges_wait(input int lane, input int cycles);
+    repeat (cycles) begin
+      case (lane)
+        0: @(posedge lane_clk[0]);
+        1: @(posedge lane_clk[1]);
+        2: @(posedge lane_clk[2]);
+        default: @(posedge lane_clk[3]);
+      endcase
+    end
+  endtask
+
+  // Each lane reset alone at its minimum length, with every lane clock in one phase halfway between
+  // core edges and no skew, so that every crossing lands on a known edge. A marker sent k lane cycles
+  // after the release is dropped while the lane is in reset and deskew flushes, and aligned once
+  // deskew searches again. The first k that aligns must be the same for every lane and within the
+  // bound that the reset rules give, and every later k must align too.
+  localparam int FIRST_WORD_LOW = 6;
+  localparam int FIRST_WORD_HIGH = 24;
+  localparam int FIRST_WORD_FLOOR = 10;
+  localparam int FIRST_WORD_CEILING = 20;
+
+  task automatic lane_reset_first_words();
+    int first [4];
+    set_lane_resets(4'hF, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_target[lane] = 0.0;
+    end
+    wait_phases();
+    set_skews(0, 0, 0, 0);
+    core_edges(20);
+    release_lanes(4'hF);
+    core_edges(40);
+    void'(next_segment(64, 4'h0));
+    wait_alignment(alignment_pulses + 1, 200, "lanes in one phase");
+
+    for (int lane = 0; lane < 4; lane++) begin
+      first[lane] = -1;
+      for (int k = FIRST_WORD_LOW; k <= FIRST_WORD_HIGH; k++) begin
+        realtime released;
+        int count;
+        core_edges(30);
+        lane_edges_wait(lane, 1);
+        #(0.3 * core_period);
+        lane_rst_n[lane] = 0;
+        lane_release_after(lane, 16);
+        released = $realtime;
+        count = alignment_pulses + 1;
+        void'(schedule_segment(released + (k - 0.3) * core_period + LANE_LAUNCH - 0.5, 16, -1, 4'h0));
+        core_edges(k + 50);
+        if (alignment_pulses >= count && first[lane] < 0) begin
+          first[lane] = k;
+        end else if (alignment_pulses < count && first[lane] >= 0) begin
+          fail($sformatf("lane %0d reset: the marker %0d lane cycles after the release was dropped, one %0d cycles after it was aligned",
+                         lane, k, first[lane]));
+        end
+      end
+      if (trace) begin
+        $display("trace: lane %0d reset, first aligned marker %0d lane cycles after the release", lane, first[lane]);
+      end
+    end
+    note($sformatf("first aligned marker after a lane reset, lanes 0 to 3: %0d %0d %0d %0d lane cycles", first[0],
+                   first[1], first[2], first[3]));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (first[lane] <= FIRST_WORD_FLOOR || first[lane] > FIRST_WORD_CEILING) begin
+        fail($sformatf("lane %0d reset: first aligned marker %0d lane cycles after the release, specified %0d to %0d",
+                       lane, first[lane], FIRST_WORD_FLOOR + 1, FIRST_WORD_CEILING));
+      end
+      if (first[lane] != first[0]) begin
+        fail($sformatf("lane %0d reset: first aligned marker %0d lane cycles after the release, lane 0 took %0d",
+                       lane, first[lane], first[0]));
+      end
+    end
+    flags_clear();
+  endtask
+
   task automatic run_deskew();
     int latencies [$];
     int low;
@@ -348,6 +424,7 @@
     missing_markers();
     faults_while_searching();
     invalid_words();
+    lane_reset_first_words();
     if (alignment_latency_max - alignment_latency_min > 1) begin
       fail($sformatf("alignment latency ranged from %0d to %0d core cycles over the run", alignment_latency_min,
                      alignment_latency_max));
@@ -916,6 +993,197 @@
     end
   endtask
 
+  // Core reset alone at its minimum length, released 0.3 cycles after an edge, so its synchronizer
+  // lets go after the second edge and the core runs from the third. A trigger sampled at the second
+  // edge meets the trigger register still in reset and leaves no trace; one sampled at the third is
+  // refused, since the engine is stopped, and sets TRIG_REFUSED. The lanes stream throughout, and a
+  // marker that reaches the pins FIRST_MARKER_CYCLES after the pin's release must come out aligned.
+  localparam int FIRST_MARKER_CYCLES = 20;
+
+  task automatic core_reset_first_cycles(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      longint released;
+      int count;
+      int edge_number;
+      realtime pin_time;
+      logic [31:0] flags;
+      count = marker_pulses + 1;
+      void'(next_segment(64, 4'h0));
+      wait_pulses(count, 300, $sformatf("before core reset %0d", round + 1));
+      core_edges($urandom_range(0, 40));
+      #(real'($urandom_range(0, 12499)) / 1000.0);
+      core_rst_n = 0;
+      repeat (16) @(posedge core_clk);
+      #(0.3 * core_period);
+      core_rst_n = 1;
+      released = core_cycle;
+      pin_time = $realtime + FIRST_MARKER_CYCLES * core_period;
+      count = alignment_pulses + 1;
+      void'(schedule_segment(pin_time, 64, -1, 4'h0));
+      edge_number = 2 + round % 2;
+      trigger_at(released + edge_number, TRIGGER_REFUSED);
+      wait_alignment(count, 200, $sformatf("marker %0d cycles after core reset %0d", FIRST_MARKER_CYCLES, round + 1));
+      reg_read(ADDR_FLAGS, flags);
+      if (flags !== (edge_number == 2 ? 32'h00 : 32'h01)) begin
+        fail($sformatf("trigger sampled at edge %0d after a core reset's release: FLAGS 0x%02h", edge_number, flags));
+      end
+      flags_clear();
+    end
+  endtask
+
+  // A pass that falls behind its correction writes while steps are in flight ends late, and those
+  // steps must leave nothing behind for the next pass. Collection k sends one valid word in 64 and,
+  // from about offset L - 128, one in two or one in three, so that the issue of pass k meets its
+  // writes a few dozen cycles into sweep k+1 with steps in some of the pipeline stages. The two rates
+  // leave different stages busy at that moment, and between them every stage. γ is 0 for pass k and
+  // nonzero from pass k+1, and α is 0, so pass k+1's corrections follow from collection k+1 alone. We
+  // read them back after the stop and compute points 0 to 15 here.
+  localparam int CHECKED_POINTS = 16;
+
+  function automatic longint saturate32(input longint value);
+    if (value > 64'sh7FFF_FFFF) begin
+      return 64'sh7FFF_FFFF;
+    end
+    if (value < -64'sh8000_0000) begin
+      return -64'sh8000_0000;
+    end
+    return value;
+  endfunction
+
+  // f = sat32 of the filter over error points 0 to CHECKED_POINTS + H, with E = 0 below point 0
+  function automatic longint filter_point(input longint errors [CHECKED_POINTS + 8], input longint weights [9],
+                                          input int taps, input int point);
+    longint total;
+    total = 0;
+    for (int i = 0; i < taps; i++) begin
+      if (point + i - (taps - 1) / 2 >= 0) begin
+        total += weights[i] * errors[point + i - (taps - 1) / 2];
+      end
+    end
+    return saturate32(total);
+  endfunction
+
+  task automatic read_error_points(input int collection, input int taps, output longint errors [CHECKED_POINTS + 8]);
+    logic [31:0] words [$];
+    table_read_words(collection % 2 == 0 ? TABLE_ERR0 : TABLE_ERR1, 0, (CHECKED_POINTS + (taps - 1) / 2 + 1) / 2,
+                     words);
+    foreach (words[w]) begin
+      errors[2 * w] = longint'($signed(words[w][15:0]));
+      errors[2 * w + 1] = longint'($signed(words[w][31:16]));
+    end
+  endtask
+
+  task automatic late_pass_then_full_pass(input int rounds);
+    logic [31:0] data;
+    logic [31:0] words [$];
+    logic [31:0] written [9];
+    longint weights [9];
+    int taps;
+
+    reg_write(ADDR_ADVANCE, 32'd0);
+    reg_write(ADDR_ALPHA, 32'd0);
+    taps = 0;
+    for (int i = 0; i < 9; i++) begin
+      written[i] = 32'($urandom_range(0, 16'hFFFF)) | 32'h0000_0100;
+      reg_write(ADDR_TAP0 + 12'(i), written[i]);
+    end
+    for (int i = 0; i < 9; i++) begin
+      reg_read(ADDR_TAP0 + 12'(i), data);
+      if (data == written[i] && taps == i) begin
+        taps = i + 1;
+      end
+      weights[i] = longint'($signed(written[i][15:0]));
+    end
+    if (taps < 3 || taps % 2 == 0) begin
+      fail($sformatf("the taps show FILTER_TAPS %0d", taps));
+      return;
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      logic [15:0] gamma;
+      longint errors [CHECKED_POINTS + 8];
+      int k;
+      int mismatches;
+      reg_write(ADDR_GAMMA, 32'd0);
+      flags_clear();
+      reset_drive_tracking();
+      auto_on = 1;
+      start_engine($sformatf("start before late pass %0d", round + 1));
+      wait_sweeps(1, "before the late pass");
+      wait_drive_offset(active_length - 40, active_length - 20, "late pass");
+      k = drive_sweep + 1;
+      sparse_next = 1;
+      sparse_period_next = 64;
+      dense_from_next = active_length - 128 + round / 2;
+      dense_period_next = 2 + round % 2;
+
+      // Pass k copied γ at its first step late in sweep k, and pass k+1 copies it once collection
+      // k+1 has points
+      while (!(drive_sweep == k + 1 && drive_offset >= 8)) begin
+        @(negedge core_clk);
+        if (drive_sweep > k + 1) begin
+          fail("sweep k+1 passed before the γ write");
+          return;
+        end
+      end
+      gamma = 16'(32'h4000 + $urandom_range(0, 16'h3FFF)) ^ ($urandom_range(0, 1) ? 16'hFFFF : 16'h0000);
+      reg_write(ADDR_GAMMA, {16'h0, gamma});
+      if (drive_sweep != k + 1 || drive_offset > 110) begin
+        fail($sformatf("γ write for pass %0d landed at drive cycle %0d of sweep %0d", k + 1, drive_offset, drive_sweep));
+      end
+      while (drive_sweep < k + 2) begin
+        @(negedge core_clk);
+      end
+      expect_flags_bits(8'h20, 8'h00, "a pass that falls behind its writes");
+      auto_on = 0;
+      idle_known = 0;
+      wait_sweeps(1, "the pass after the late one");
+      core_edges(8);
+      reg_write(ADDR_CONTROL, 32'h0);
+      wait_status(RUNNING, 0, 200, "stop after the late pass");
+      if (write_count[k + 2] != 1024) begin
+        fail($sformatf("pass %0d after the late pass made %0d correction writes", k + 1, write_count[k + 2]));
+      end
+
+      // Pass k+2 issued its first steps in sweep k+2 before the stop cancelled it, so the history of
+      // points 0 to 15 follows from collection k+2
+      mismatches = 0;
+      for (int table_number = TABLE_HIST_EVEN; table_number <= TABLE_CORR_ODD; table_number++) begin
+        int collection;
+        collection = table_number >= TABLE_CORR_EVEN ? k + 1 : k + 2;
+        read_error_points(collection, taps, errors);
+        table_read_words(table_number, 0, CHECKED_POINTS / 2, words);
+        foreach (words[w]) begin
+          int point;
+          longint expected;
+          point = 2 * w + table_number % 2;
+          expected = filter_point(errors, weights, taps, point);
+          if (table_number >= TABLE_CORR_EVEN) begin
+            expected = saturate32(longint'($signed(synth_corr[point])) + ((longint'($signed(gamma)) * expected) >>> 16));
+          end
+          if (words[w] !== 32'(expected)) begin
+            mismatches++;
+            if (mismatches <= 4) begin
+              note($sformatf("%s point %0d reads 0x%08h, expected 0x%08h from collection %0d",
+                             table_number >= TABLE_CORR_EVEN ? "correction" : "history", point, words[w],
+                             32'(expected), collection));
+            end
+          end
+          if (table_number >= TABLE_CORR_EVEN) begin
+            synth_corr[point] = words[w];
+          end
+        end
+      end
+      if (mismatches > 0) begin
+        fail($sformatf("round %0d: %0d of %0d history and correction points wrong after the pass that follows a late pass",
+                       round + 1, mismatches, 2 * CHECKED_POINTS));
+      end
+
+      // The next start drives from the new corrections
+      prepare_synth_words(active_length);
+    end
+  endtask
+
   task automatic run_resets();
     init_lanes(0);
     choose_skews(0, 6);
@@ -951,6 +1219,8 @@
     cfg_reset_across_access();
     overlapping_resets();
     all_resets_together();
+    core_reset_first_cycles(6);
+    late_pass_then_full_pass(4);
     if (alignment_latency_max - alignment_latency_min > 1) begin
       fail($sformatf("alignment latency ranged from %0d to %0d core cycles over the resets", alignment_latency_min,
                      alignment_latency_max));

@@ -34,16 +34,30 @@ def main():
     parser = argparse.ArgumentParser(
         description="Hold all six resets for 16 cycles of each running clock with every input known, release "
                     "them, and check that dac_valid, status, cfg_ack, dac_data and cfg_rdata carry no X or Z from "
-                    "a few cycles after every reset synchronizer has released, through a read of ID and after it.",
+                    "a few cycles after every reset synchronizer has released, through a read of ID and through "
+                    "lane traffic, that the lane buffers' pointers are known, and that the lanes align on a marker.",
         epilog="--never-reset PORT leaves that reset high from time 0, so the logic behind it is never "
-               "initialized. The check must fail with --never-reset cfg_rst_n.")
+               "initialized, and --case FILE takes the same from lines 'never-reset PORT' ('#' starts a "
+               "comment). The check must fail with cfg_rst_n or any lane reset left out.")
     parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description with the RTL files")
     parser.add_argument("--work", default=str(ROOT / "build/four_state"), help="folder for the image and logs")
-    parser.add_argument("--never-reset", choices=RESETS, help="reset port that is never asserted")
+    parser.add_argument("--never-reset", choices=RESETS, action="append", default=[],
+                        help="reset port that is never asserted")
+    parser.add_argument("--case", help="file of 'never-reset PORT' lines")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for compilation and for simulation")
     args = parser.parse_args()
 
     started = time.monotonic()
+    never = list(args.never_reset)
+    if args.case:
+        for number, line in enumerate(Path(args.case).read_text().splitlines(), 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or words[0] != "never-reset" or words[1] not in RESETS:
+                print(f"FAIL four-state: {args.case} line {number} is not 'never-reset PORT': {line}")
+                return 1
+            never.append(words[1])
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
@@ -63,16 +77,18 @@ def main():
             work / "four_state_compile.log", args.timeout)
 
         log = work / "four_state_sim.log"
-        plusargs = [f"+never_{args.never_reset}"] if args.never_reset else []
+        plusargs = [f"+never_{port}" for port in never]
         run(["vvp", "-n", str(image), *plusargs], log, args.timeout)
 
         unknowns = []
         errors = []
         done = None
-        checking = read = None
+        checking = read = aligned = None
         for line in log.read_text().splitlines():
             if line.startswith("UNKNOWN "):
                 unknowns.append(line)
+            elif line.startswith("ALIGNED ") or line.startswith("NOT ALIGNED"):
+                aligned = line
             elif line.startswith("CHECKING "):
                 checking = line.split(maxsplit=2)[2]
             elif line.startswith("READ "):
@@ -81,30 +97,36 @@ def main():
                 done = re.match(r"DONE samples (\d+) unknowns (\d+) at (.*)$", line)
             elif re.search(r"\b(error|fatal)\b", line, re.I):
                 errors.append(line)
-        if args.never_reset:
-            print(f"{args.never_reset} is never asserted")
+        for port in never:
+            print(f"{port} is never asserted")
         for line in unknowns:
             print(line)
+        if aligned and aligned.startswith("NOT ALIGNED"):
+            print(aligned)
         for line in errors:
             print(f"FAIL {line}")
         reasons = []
         count = int(done.group(2)) if done else len(unknowns)
         if count or unknowns:
-            reasons.append(f"{max(count, len(unknowns))} unknown output bits sampled")
+            reasons.append(f"{max(count, len(unknowns))} unknown bits sampled")
         if errors:
             reasons.append(f"{len(errors)} errors in the simulation")
-        if checking is None or read is None or done is None:
-            reasons.append(f"the bench did not reach the check, the register read or its end, see {log}")
+        if aligned and aligned.startswith("NOT ALIGNED"):
+            reasons.append("the lanes did not align on a marker")
+        if checking is None or read is None or aligned is None or done is None:
+            reasons.append(f"the bench did not reach the check, the register read, the lane traffic or its end, "
+                           f"see {log}")
         if reasons:
             raise Failure(", ".join(reasons))
         samples = int(done.group(1))
         if samples == 0:
             raise Failure("no output was sampled")
-        print(f"checked {samples} core cycles from {checking} to {done.group(3)}, read {read[5:]}")
+        print(f"checked {samples} core cycles from {checking} to {done.group(3)}, read {read[5:]}, {aligned}")
     except Failure as failure:
         print(f"FAIL four-state: {failure} ({time.monotonic() - started:.0f} s)")
         return 1
-    print(f"PASS four-state: no output unknown after reset or the register read ({time.monotonic() - started:.0f} s)")
+    print(f"PASS four-state: no output unknown after reset, the register read or the lane traffic "
+          f"({time.monotonic() - started:.0f} s)")
     return 0
 
 

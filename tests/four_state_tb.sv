@@ -7,6 +7,8 @@ module four_state_tb;
   localparam int SettleCycles = 4;
   localparam int WatchCycles = 200;
   localparam int AckTimeout = 200;
+  localparam int MarkerPeriod = 64;
+  localparam int AlignTimeout = 400;
   localparam logic [31:0] IdValue = 32'h534C_4531;
 
   // Clocks, the lanes slightly off core_clk's period so that their phases wander
@@ -38,19 +40,39 @@ module four_state_tb;
   logic        dac_valid;
   logic [12:0] scan_out;
 
+  // Lane words, all 0 until the traffic starts. Every lane then sends valid words with a marker
+  // every MarkerPeriod words, all lanes from the same index.
+  logic        traffic = 1'b0;
+  logic [15:0] lane_data [4];
+  int          lane_index [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    initial begin
+      lane_data[lane] = 16'h0000;
+      lane_index[lane] = 0;
+    end
+
+    always @(posedge lane_clk[lane]) begin
+      if (traffic) begin
+        lane_data[lane] <= #1.5 {1'b1, lane_index[lane] % MarkerPeriod == 0, 14'(lane_index[lane] * 37 + lane * 1000)};
+        lane_index[lane] <= lane_index[lane] + 1;
+      end
+    end
+  end
+
   marlin_sle dut (
     .lane0_clk   (lane_clk[0]),
     .lane0_rst_n (lane_rst_n[0]),
-    .lane0_data  (16'h0000),
+    .lane0_data  (lane_data[0]),
     .lane1_clk   (lane_clk[1]),
     .lane1_rst_n (lane_rst_n[1]),
-    .lane1_data  (16'h0000),
+    .lane1_data  (lane_data[1]),
     .lane2_clk   (lane_clk[2]),
     .lane2_rst_n (lane_rst_n[2]),
-    .lane2_data  (16'h0000),
+    .lane2_data  (lane_data[2]),
     .lane3_clk   (lane_clk[3]),
     .lane3_rst_n (lane_rst_n[3]),
-    .lane3_data  (16'h0000),
+    .lane3_data  (lane_data[3]),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .cfg_clk     (cfg_clk),
@@ -140,6 +162,16 @@ module four_state_tb;
     foreach (lane_clk[lane]) begin
       repeat (SettleCycles) @(posedge lane_clk[lane]);
     end
+
+    // Buffer pointers, which only the resets of both sides clear
+    check_bits("lane0 write pointer", {58'd0, dut.u_lane0_fifo.write_gray_q}, 6);
+    check_bits("lane1 write pointer", {58'd0, dut.u_lane1_fifo.write_gray_q}, 6);
+    check_bits("lane2 write pointer", {58'd0, dut.u_lane2_fifo.write_gray_q}, 6);
+    check_bits("lane3 write pointer", {58'd0, dut.u_lane3_fifo.write_gray_q}, 6);
+    check_bits("lane0 read pointer", {58'd0, dut.u_lane0_fifo.read_gray_q}, 6);
+    check_bits("lane1 read pointer", {58'd0, dut.u_lane1_fifo.read_gray_q}, 6);
+    check_bits("lane2 read pointer", {58'd0, dut.u_lane2_fifo.read_gray_q}, 6);
+    check_bits("lane3 read pointer", {58'd0, dut.u_lane3_fifo.read_gray_q}, 6);
     checking = 1'b1;
     $display("CHECKING from %0t", $realtime);
     repeat (WatchCycles) @(posedge core_clk);
@@ -163,6 +195,21 @@ module four_state_tb;
       $display("ERROR: no acknowledge within %0d cfg_clk cycles", AckTimeout);
     end
     cfg_req <= 1'b0;
+    repeat (WatchCycles) @(posedge core_clk);
+
+    // Lane traffic, which must align on a marker: a lane whose pointers were never cleared keeps
+    // deskew in its flush without driving any output unknown
+    traffic = 1'b1;
+    begin : wait_marker
+      for (int cycle = 0; cycle < AlignTimeout; cycle++) begin
+        @(negedge core_clk);
+        if (status[3] === 1'b1) begin
+          $display("ALIGNED marker at %0t", $realtime);
+          disable wait_marker;
+        end
+      end
+      $display("NOT ALIGNED: no MARKER pulse within %0d core cycles of lane traffic", AlignTimeout);
+    end
     repeat (WatchCycles) @(posedge core_clk);
 
     $display("DONE samples %0d unknowns %0d at %0t", samples, unknowns, $realtime);

@@ -91,10 +91,12 @@ make ci
 ```
 
 `make ci` runs the model's self-checks, `signoff run signoff/marlin_sle.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its checks for
-unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff
-run --early` on the placed database, and the floorplan and scan check with its failing case.
-`.ci/run` installs what is missing and calls it.
+lock,design,bench,coverage,mutants`, and beside them the flow through global placement with its
+checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies,
+the floorplan, outline and scan checks with their failing cases, then `signoff run --early` on the
+placed database. CI places without timing drive (`CI_PLACEMENT=fast`), since none of its checks
+depends on it; the release flow places timing-driven. `.ci/run` installs what is missing and calls
+it. A clean clone of commit e4b5366 passed it in 9 minutes 23 seconds at 6 threads for each half.
 
 ## Flow
 
@@ -102,11 +104,12 @@ run --early` on the placed database, and the floorplan and scan check with its f
 |---|---|
 | `make place` | synthesis, floorplan, grid, taps, scan swap, global placement, chain stitching, placement repair |
 | `make cts` | clock trees and repair (`flow/cts.tcl`) |
-| `make global_route` | global routing, timing repair and antenna diodes |
-| `make detail_route` | detailed routing on met1 to met4, antenna check and repair |
-| `make eco` | the scripted ECO stage on the routed database (`flow/eco.tcl`) |
+| `make global_route` | global routing, design repair on its parasitics, routing again, timing repair and antenna jumpers |
+| `make detail_route` | detailed routing on met1 to met4, then antenna diodes in up to two rounds (`flow/antenna.tcl`) |
+| `make eco` | two ECO rounds on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`), then the routed timing report (`flow/correlate.tcl`) |
 | `make finish gds` | filler, the final database, DEF and netlist, then the GDS |
 | `make signoff` | every stage to GDS, `signoff run signoff/marlin_sle.toml` in func and shift at every corner, then the own checks |
+| `make handoff` | the hand-off views from the final database and their check (doc/integration.rst, "Hand-off views") |
 
 The own checks in `make signoff` are the scan shift simulation of the final netlist
 (`tests/scan_shift.py`), a four-state Icarus simulation in which no control output is unknown
