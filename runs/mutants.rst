@@ -64,3 +64,39 @@ The survivors that are left, and why no port-level test was found for them:
      - not seen at the ports
 
 CI runs the default draw, which passes. The seed 3 miss stays listed here and in the README.
+
+Better tests for the survivors
+------------------------------
+
+Three bench tests were added for the survivors that a port can see: ``core_reset_first_cycles``
+(a trigger and a marker in the first cycles after a 16-cycle core reset), ``lane_reset_first_words``
+(each lane reset alone, then the first aligned marker, which must fall in the same lane cycle for
+every lane) and ``late_pass_then_full_pass`` (a late pass with γ 0, then a full pass, with the
+history and correction tables of points 0 to 15 computed in the bench from the error banks). Each
+mutant below was rebuilt and run against the new bench to see it caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all and control
+     - After, all and control
+   * - default
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+   * - ``--seed 3``
+     - 25 of 30, 17 of 20 (under the 85% bar)
+     - 26 of 30, 18 of 20
+
+Caught now: default 104 (the late pass's kill condition), seed 3 13 (a lane reset synchronizer
+released an edge early) and seed 3 96 (lane 3's write pointer cleared by a core reset alone). The
+others still survive, and none changes a port. Default 17 is redundant logic for every filter
+size, because stage 1 masks the samples below point 0 with ``in_table``, so the reason given above
+for it is wrong. Default 109 makes extra error-bank reads after a stop that nothing uses. Seed 3
+10 inverts the request-toggle synchronizer, which only its own delayed copy reads. Seed 3 11 holds
+the CORDIC's gate enable open. Seed 3 17 ends early once issue is done, when the reader has reached
+its end. Seed 3 27 lets a table read cancel, which is only accepted while stopped, when passes are
+cancelled already. Seed 3 92 leaves ``fifo_write_q`` without reset, which ``clear`` zeroes while the
+gate is open. Seed 3 98 loads ``even_q`` on odd points too, and it is reloaded before each use.
+Both draws were run with ``signoff run --only lock,design,bench,coverage,mutants``; coverage is 100%
+of 1,164 lines and 98.9% of 444 branches in both.
