@@ -692,7 +692,8 @@ The core clock enters beside the keep-out and its tree must reach every sink wit
 Clkbuf_16s in parallel take the port's net, and each drives the first stage of up to four
 trunks. A trunk is a chain of clkinv_16 stages about 1.5 mm apart that runs north to channel B,
 along it, and up a gap between SRAM columns, or along the front end's east side, to a distribution
-point. The trunk nets are routed at double width and spacing on met3 and met4. Each distribution
+point. The trunk nets keep the default width, because global routing, which ends with overflow
+left, drops a non-default rule one net at a time with 50 more iterations each. Each distribution
 point is a clkinv_16 at the centre of up to four subs, each sub a clkinv_16 at the centre of up to
 eight mids, and each mid a clkbuf_16 at the centre of up to eight leaf drivers. A leaf driver is a
 clkbuf_4 for up to 12 ungated registers and SRAM clock pins, or a clone of a clock gate for up to

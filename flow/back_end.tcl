@@ -23,14 +23,21 @@ set trunk_stage 1500.0
 set balance_stage 0.3
 set balance_passes 2
 
-# Non-default rule of the trunk nets, from the port buffer to the points: double width and spacing
-# on met3 and met4
-set trunk_rule {met3 {0.6 0.6} met4 {0.6 0.6}}
+# Below the points, mids are balanced by drive strength: a mid whose latest sink is mid_step ns or
+# more ahead of the tree's latest steps down one of mid_masters a pass, in up to mid_passes passes
+set mid_masters {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2}
+set mid_step 0.08
+set mid_passes 3
+
 
 # Routing: global-route capacity adjustments on met1 to met4 (the lower layers lose more capacity
 # to cell pins and the met1 rails), and the hold margin of repair on global-route parasitics
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_hold_margin 0.05
+
+# Extra global-routing iterations against overflow. In run closure-1, 50 took 15 minutes and left
+# 88 overflows, max 1 a cell.
+set route_iterations 20
 
 # Antenna repair: jumpers on the guides after global routing, diodes after detailed routing
 # (flow/antenna.tcl) in up to antenna_rounds rounds; the margin in percent on the rule's ratio

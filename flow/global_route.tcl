@@ -17,28 +17,15 @@ set_dont_use $dont_use
 pad_masters
 source flow/front_end.tcl
 
-# Trunk nets at double width and spacing
-set rule_width {}
-set rule_spacing {}
-foreach {layer values} $trunk_rule {
-    lappend rule_width $layer:[lindex $values 0]
-    lappend rule_spacing $layer:[lindex $values 1]
-}
-create_ndr -name clock_trunk -width [join $rule_width] -spacing [join $rule_spacing]
-set trunk_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^core_(port_[0-9]+|trunk_[0-9]+_[0-9]+)_net$} [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk_nets
-    }
-}
-puts "trunk nets under the double rule: $trunk_nets"
-
+# The trunk nets keep the default width and spacing. Under the double rule (trunk_rule) global
+# routing ended its 50 extra iterations with overflow left, dropped the rule from one trunk net and
+# started 50 more (GRT-0273, run closure-1), which at 42 trunk nets does not end.
 # Lower layers lose more capacity to cell pins and the met1 rails
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/10_groute_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build/10_groute_congestion.rpt -congestion_iterations $route_iterations \
+    -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 foreach corner $corners {
@@ -46,21 +33,13 @@ foreach corner $corners {
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Slew and capacitance repair on global-route parasitics, which see the detours round the SRAMs
-# that placement estimates miss. It runs outside incremental routing, since rerouting after every
-# buffer made no progress in 40 minutes, so the design is then routed again from scratch.
-sta::redirect_file_begin $build/10_groute_electrical_before.rpt
+# Slew and capacitance repair waits for the ECO stage's extracted parasitics. On global-route
+# parasitics every buffer it adds sends its net back through the router with its congestion
+# iterations (updateDirtyRoutes under ensureWireParasitic), and it had not ended after 20 minutes
+# (run closure-1).
+sta::redirect_file_begin $build/10_groute_electrical.rpt
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-join_front_end
-detailed_placement
-global_route -congestion_report_file $build/10_groute_congestion_second.rpt -allow_congestion
-estimate_parasitics -global_routing
-foreach corner $corners {
-    puts [format "after design repair, corner %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
 
 # Timing repair; moved and new cells are rerouted incrementally
 global_route -start_incremental
