@@ -40,8 +40,10 @@ set route_hold_margin 0.05
 set route_iterations 20
 
 # Antenna repair: jumpers on the guides after global routing, diodes after detailed routing
-# (flow/antenna.tcl) in up to antenna_rounds rounds; the margin in percent on the rule's ratio
-set antenna_rounds 2
+# (flow/antenna.tcl) in up to antenna_rounds rounds, and again in each ECO round; the margin in
+# percent on the rule's ratio. The ECO round routes the design again, so the stage after detailed
+# routing runs no round in the release flow.
+set antenna_rounds 0
 set antenna_margin 10
 
 # Filler cells, widest first

@@ -1,7 +1,6 @@
 # One ECO round on the routed database: with the parasitics that flow/extract.tcl wrote, slew,
-# capacitance, setup and hold are repaired with the placement of unchanged cells locked, the wires
-# of every changed net destroyed, those nets routed again, and new antenna misses given diodes.
-# A clean database passes through unchanged.
+# capacitance, setup and hold are repaired with the placement of unchanged cells locked, the design
+# is routed again, and new antenna misses get diodes. A clean database passes through unchanged.
 source flow/settings.tcl
 source flow/back_end.tcl
 set_thread_count $::env(THREADS)
@@ -39,23 +38,29 @@ proc summary {label} {
     return [list $worst [expr {$slew + $cap}]]
 }
 
+# Repair without incremental routing, which sends every changed net through the router's
+# congestion iterations, then every wire destroyed and the design routed again from its guides
 lassign [summary "round $round, before"] worst misses
 if {$worst < 0 || $misses > 0} {
-    set before [net_signatures]
     set locked [lock_placed]
-    global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
     join_front_end
     detailed_placement -max_displacement $eco_displacement
     unlock $locked
-    puts "ECO round $round: [destroy_touched $before] nets touched"
-    global_route -end_incremental -allow_congestion
+    summary "round $round, repaired on the extracted parasitics"
+
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+    global_route -congestion_iterations $route_iterations -allow_congestion
+    repair_antennas -jumper_only -ratio_margin $antenna_margin
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 
-    # Rerouted nets can break the antenna rules again
+    # Diodes where the new routes break the antenna rules
     set violations [check_antennas -report_file ${prefix}_antenna.rpt]
     puts "ECO round $round: $violations antenna nets after routing"
     if {$violations} {

@@ -33,21 +33,13 @@ foreach corner $corners {
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Slew and capacitance repair waits for the ECO stage's extracted parasitics. On global-route
-# parasitics every buffer it adds sends its net back through the router with its congestion
-# iterations (updateDirtyRoutes under ensureWireParasitic), and it had not ended after 20 minutes
-# (run closure-1).
+# Design and timing repair wait for the ECO stage's extracted parasitics. With overflow left, every
+# net that repair changes on global-route parasitics goes back through the router's congestion
+# iterations (updateDirtyRoutes), and neither design repair (20 minutes) nor setup repair (8
+# minutes on its first move) came near an end (run closure-1).
 sta::redirect_file_begin $build/10_groute_electrical.rpt
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
-
-# Timing repair; moved and new cells are rerouted incrementally
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
-join_front_end
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/10_groute_congestion_repaired.rpt -allow_congestion
 
 # Antennas: jumpers to a higher layer in the guides here, and diodes after detailed routing. On the
 # guides, diodes alone came to 7,114, and the router's rerouting of them had not ended after 35
