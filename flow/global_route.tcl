@@ -37,22 +37,6 @@ foreach corner $corners {
 # net that repair changes on global-route parasitics goes back through the router's congestion
 # iterations (updateDirtyRoutes), and neither design repair (20 minutes) nor setup repair (8
 # minutes on its first move) came near an end (run closure-1).
-sta::redirect_file_begin $build/10_groute_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators
-sta::redirect_file_end
-
-# Antennas: jumpers to a higher layer in the guides here, and diodes after detailed routing. On the
-# guides, diodes alone came to 7,114, and the router's rerouting of them had not ended after 35
-# minutes.
-repair_antennas -jumper_only -ratio_margin $antenna_margin
-check_placement -verbose
-global_connect
-
-estimate_parasitics -global_routing
-foreach corner $corners {
-    puts [format "corner %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
 sta::redirect_file_begin $build/10_groute.rpt
 report_design_area
 foreach corner $corners {
@@ -66,5 +50,12 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -digits 3
 sta::redirect_file_end
+
+# Antennas: jumpers to a higher layer in the guides here, and diodes after detailed routing. On the
+# guides, diodes alone came to 7,114, and the router's rerouting of them had not ended after 35
+# minutes. Jumpers leave the global-route parasitics stale, so the reports come first.
+repair_antennas -jumper_only -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
 
 write_db $build/10_groute.odb
