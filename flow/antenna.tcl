@@ -20,7 +20,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {$violations == 0} break
     set before [net_signatures]
     set locked [lock_placed]
-    repair_antennas -iterations 1 -ratio_margin $antenna_margin
+    repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
     join_front_end
     detailed_placement -max_displacement $eco_displacement
     unlock $locked

@@ -487,6 +487,56 @@ puts "core sinks with an odd count of inversions: 0"
 set core_tree_cells [get_cells {core_port_* core_trunk_* core_point_* core_sub_* core_mid_* core_leaf_* core_balance_*}]
 set_dont_touch $core_tree_cells
 
+# Mids balanced by drive strength at the slow corner: a mid whose latest sink is early against the
+# tree's latest steps down one drive strength a pass, and steps back where that overshoots. The
+# tree builder leaves clock cells dont_touch, which swapMaster refuses (ODB-0368).
+proc latest_below {input} {
+    global sink_pins
+    set latest 0.0
+    foreach iterm [tree_sinks [output_net $input]] {
+        if {![dict exists $sink_pins $iterm]} continue
+        set latest [expr {max($latest, [get_property [dict get $sink_pins $iterm] arrival_max_rise])}]
+    }
+    return $latest
+}
+set target 0.0
+foreach point $points { set target [expr {max($target, [latest_below [lindex $point 0]])}] }
+set resized 0
+for {set pass 0} {$pass < $mid_passes} {incr pass} {
+    set stepped {}
+    foreach mid $mids {
+        set inst [[lindex $mid 0] getInst]
+        set index [lsearch $mid_masters [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]]
+        if {$index < 0 || $index == [llength $mid_masters] - 1} continue
+        if {$target - [latest_below [lindex $mid 0]] < $mid_step} continue
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $mid_masters [expr {$index + 1}]]]
+        lappend stepped [list $inst [lindex $mid_masters $index]]
+    }
+    if {![llength $stepped]} break
+    estimate_parasitics -placement
+    set undone 0
+    foreach item $stepped {
+        lassign $item inst master
+        if {[latest_below [$inst findITerm A]] > $target} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+            incr undone
+        }
+    }
+    if {$undone} { estimate_parasitics -placement }
+    incr resized [expr {[llength $stepped] - $undone}]
+    puts [format "mid balance pass %d: %d mids stepped down, %d stepped back" $pass [llength $stepped] $undone]
+}
+set earliest 1e9
+foreach point $points {
+    foreach iterm [tree_sinks [output_net [lindex $point 0]]] {
+        if {[dict exists $sink_pins $iterm]} {
+            set earliest [expr {min($earliest, [get_property [dict get $sink_pins $iterm] arrival_max_rise])}]
+        }
+    }
+}
+puts [format "core tree after mid balancing: %.3f to %.3f ns at the slow corner, %d mids resized" $earliest $target $resized]
+
 # Registers on port paths against the mean arrival at the slow corner, since sign-off holds them
 # within 500 ps of it
 set core_sinks {}
@@ -502,8 +552,8 @@ dict for {name arrival} $core_sinks { set total [expr {$total + $arrival}] }
 set mean [expr {$total / [dict size $core_sinks]}]
 set worst_offset 0.0
 set worst_register ""
-set port_cells [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set port_cells [concat [sta::get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+    [sta::get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
 foreach cell $port_cells {
     set name [get_full_name $cell]/CLK
     if {![dict exists $core_sinks $name]} continue

@@ -57,7 +57,7 @@ if {$worst < 0 || $misses > 0} {
     }
     foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
     global_route -congestion_iterations $route_iterations -allow_congestion
-    repair_antennas -jumper_only -ratio_margin $antenna_margin
+    repair_antennas -jumper_only -ratio_margin $antenna_margin -allow_congestion
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 
     # Diodes where the new routes break the antenna rules
@@ -66,7 +66,7 @@ if {$worst < 0 || $misses > 0} {
     if {$violations} {
         set before [net_signatures]
         set locked [lock_placed]
-        repair_antennas -iterations 1 -ratio_margin $antenna_margin
+        repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
         join_front_end
         detailed_placement -max_displacement $eco_displacement
         unlock $locked

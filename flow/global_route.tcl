@@ -53,8 +53,10 @@ sta::redirect_file_end
 
 # Antennas: jumpers to a higher layer in the guides here, and diodes after detailed routing. On the
 # guides, diodes alone came to 7,114, and the router's rerouting of them had not ended after 35
-# minutes. Jumpers leave the global-route parasitics stale, so the reports come first.
-repair_antennas -jumper_only -ratio_margin $antenna_margin
+# minutes. Jumpers leave the global-route parasitics stale, so the reports come first. Without
+# -allow_congestion here the rerouted guides are marked congested, and detailed routing refuses
+# them (DRT-0352).
+repair_antennas -jumper_only -ratio_margin $antenna_margin -allow_congestion
 check_placement -verbose
 global_connect
 
