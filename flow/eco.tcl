@@ -39,7 +39,9 @@ proc summary {label} {
 }
 
 # Repair without incremental routing, which sends every changed net through the router's
-# congestion iterations, then every wire destroyed and the design routed again from its guides
+# congestion iterations, then every wire destroyed and the design routed again from its guides.
+# Antenna jumpers on these guides left a repair buffer's net unconnected in detailed routing
+# (DRT-0206, run closure-1), so the round gives diodes only.
 lassign [summary "round $round, before"] worst misses
 if {$worst < 0 || $misses > 0} {
     set locked [lock_placed]
@@ -57,7 +59,6 @@ if {$worst < 0 || $misses > 0} {
     }
     foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
     global_route -congestion_iterations $route_iterations -allow_congestion
-    repair_antennas -jumper_only -ratio_margin $antenna_margin -allow_congestion
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 
     # Diodes where the new routes break the antenna rules

@@ -2,7 +2,7 @@ Clock trees, run cts-4
 ======================
 
 Run cts-4 is the clock tree stage of run closure-1 (build folder ``build/closure1``, flow at
-commit 28a636d with the mid balancing and the ODB-0368 fix that followed it), on the placement
+commit 3612001 for the tree script), on the placement
 of the same run. Figures are at ss_100C_1v60 on placement parasitics at the sign-off's maximum RC,
 and at ff_n40C_1v95 at its minimum RC, from the clock tree check in func mode on the repaired
 database (``make check-clock-tree``), with registers and SRAM clock pins as sinks and the clock

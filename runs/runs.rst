@@ -119,3 +119,33 @@ parasitics. Each run has a record in this folder.
      - see record
      - 
      - signoff-1
+   * - cts-4
+     - aad4079 RTL, flow at 3612001, closure-1 placement (flow at 28a636d)
+     - clock trees and repair, maximum-RC estimates
+     - +0.047
+     - 0
+     - 0.052
+     - not run
+     - not run
+     - not read
+     - cts-4
+   * - closure-1
+     - aad4079 RTL, flow at 3612001
+     - routed, streamed; ECO round stopped (DRT-0206)
+     - −1.876
+     - −85.434
+     - −0.860 (ss), −0.355 (ff)
+     - 209 (global route)
+     - 0 router violations
+     - 743,601 (final cells)
+     - closure-1
+   * - signoff-2
+     - as closure-1
+     - full sign-off run, SIGNOFF FAIL under a probe name (25 checks pass)
+     - −1.876
+     - see record
+     - −0.860
+     -
+     - DRC 0
+     -
+     - closure-1

@@ -9,11 +9,13 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 
 ![Routed layout](runs/route.png)
 
-The design is **not signed off**. This pass took the full-size design through clock trees, global
-and detailed routing, antenna repair, the ECO stage, filler and GDS, and ran the sign-off on the
-result; `signoff/pending` lists every check that the run left open, each with its figure. The RTL
-is frozen (below). The core clock tree misses its insertion and skew targets at ss, and that and
-the other misses are the next work.
+The design is **not signed off**. The closure pass (run closure-1) rebuilt every stage with the
+flow's parasitics set to the sign-off's corners, the front end fenced within 3.6 mm of the clock
+pin, and the revised core clock tree of clock-inverter trunks. The sign-off on its routed design
+(run signoff-2) passes 25 checks, DRC and LVS among them, and leaves antenna, slack, clocks and
+electrical open, each in `signoff/pending` with its figure. The ECO round that repairs slack and
+slew on extracted parasitics stopped in detailed routing, so the figures are those of the routed
+design before any ECO. The picture shows run closure-1.
 
 ## RTL freeze
 
@@ -32,36 +34,37 @@ A later RTL change needs a reason from a report, a review or a failing test, and
 ## Targets and results
 
 Figures name the run that made them; the runs are in `runs/runs.rst` and their records beside it.
-The release build ran `make place` at commit 4b0c9fa and the later stages at the commits named in
-records cts-3 and route-1. Timing before routing uses placement or global-route parasitics and is
-not a sign-off figure.
+Run closure-1 ran placement with the flow of commit 28a636d and the later stages with that of 3612001 (record closure-1), and run signoff-2 is
+`signoff run` on its routed design. Figures that rest on the SRAM's typical-only Liberty view
+(paths through SRAM pins, power, IR drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | −2.502 ns at sign-off (−0.682 ns on OpenRCX parasitics in the flow); ECO round not run | signoff-1, route-1 |
-| Hold at every corner | ≥ 0 | −0.647 ns at ss, −0.265 ns at ff at sign-off (fails) | signoff-1 |
-| Setup and hold after the clock trees | ≥ 0 | +0.566 ns at ss, +0.044 ns at ff | cts-3 |
-| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.600 ns, 0.747 ns (fails); 1.789, 0.299 ns at ff | cts-3 |
-| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 2.259 ns (lane2), 0.400 ns (lane3) worst | cts-3 |
-| Gray pointer buses | spread ≤ 1.0 ns, delay ≤ 10 ns | worst spread 0.789 ns (lane3 write, ss), worst delay 1.585 ns | gray bus check on route-1 |
-| Global routing | no overflow | 43 overflows at three places | route-1 |
-| Detailed routing | no violation | 0 after the last iteration, 4.41 m of wire, 555,955 vias | route-1 |
-| Antenna rules | no violation | 1,127 nets (fails) | route-1, signoff-1 |
-| DRC and LVS of the GDS | clean | LVS clean; DRC 3 npc.2 markers | signoff-1 |
-| Scan shift through all 13 chains | every chain | 13 of 13 on the final netlist (948 to 949, 526, 97 flip-flops) | scan-sim-final on route-1 |
-| No control output unknown after reset | none | none | make four-state |
-| Trigger to first drive word | ≤ 9 cycles | 8 | bench run test=workload |
-| Update span | ≤ 1,024 cycles | 1,024 | bench run test=workload |
-| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | bench run test=deskew |
-| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | bench run test=workload |
-| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | signoff --only coverage (make bench) |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 on the default draw | signoff --only mutants |
-| SRAM area | ≥ 2,276,000 um² | 2,276,308 um² | release floorplan |
-| Starting utilization | 45% | 45.00% | release floorplan |
-| Final utilization | reported | 47.04% (66,827 cells of 732,090 um² and the SRAMs, fill and taps left out) | final-utilization on route-1 |
-| Cells | about 37,000 planned, 74,000 ceiling | 57,819 at synthesis | signoff size |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; antenna, drc (3 npc.2 markers), slack (−2.502 ns setup at ss, −0.647 ns hold), clocks (port skew) and electrical (2,609 slew misses) open | signoff-1 |
-| Power and IR drop | drop ≤ 3% | 173.78 mW, 0.52% | signoff-1 |
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | −1.876 ns, 100 endpoints (fails); the worst path's launch clock is 1.65 ns late through a detoured trunk | signoff-2 |
+| Hold at every corner | ≥ 0 | −0.860 ns at ss, −0.355 ns at ff (fails) | signoff-2 |
+| Flow against sign-off | within about 5% | slack equal at the 20 worst setup and hold endpoints; latency 5.0% above, the SDC's late derate | correlation on route-1 |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 3.894 ns, 1.070 ns on placement estimates (fails); mean arrival 3.372 ns at sign-off | cts-4, signoff-2 |
+| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.927 ns, 0.174 ns worst | cts-4 |
+| Port registers from the mean arrival | ≤ 500 ps | 1.034 ns at ss, 3 of 90 over (fails) | signoff-2 |
+| Clock-pin slew at tt | ≤ 150 ps | 166 ps at 24 of 9,791 pins (fails) | signoff-2 |
+| Global routing | no overflow | 209 overflows at two channel mouths (fails) | closure-1 |
+| Detailed routing | no violation | 0 after 17 minutes, 4.23 m of wire, 549,447 vias | closure-1 |
+| Slew and capacitance | Liberty and SDC limits | 1,676 slew and 77 capacitance misses at ss (fails) | signoff-2 |
+| Antenna rules | no violation | 841 nets (fails) | signoff-2 |
+| DRC and LVS of the GDS | clean | clean | signoff-2 |
+| Scan shift through all 13 chains | every chain | 13 of 13 on the route-1 netlist; not run on closure-1 | scan-sim-final on route-1 |
+| No control output unknown after reset | none | none; fails as it must when cfg or a lane reset is never applied | make four-state |
+| Trigger to first drive word | ≤ 9 cycles | 8 | signoff-2 bench |
+| Update span | ≤ 1,024 cycles | 1,024 | signoff-2 bench |
+| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | signoff-2 bench |
+| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | signoff-2 bench |
+| Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | 189 against 6,619 phase LSBs in the reference model with the recommended settings | learning |
+| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | signoff-2 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` | signoff-2, mutants |
+| Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | closure-1 |
+| Final utilization | reported | 47.22% (67,677 cells of 743,601 um² and the SRAMs) | closure-1 |
+| Power and IR drop | drop ≤ 3% | 171.8 mW (estimate), 0.59% | signoff-2 |
+| CI time | 20 minutes | 9 minutes 23 seconds on a clean clone of e4b5366 | CI |
 
 ## Layout of the repository
 
@@ -127,22 +130,19 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 `signoff/pending` lists every check that the last sign-off run left open, each with its figure and
 run. In short:
 
-- Core clock tree: 4.600 ns insertion and 0.747 ns skew at ss against 3.5 and 0.7 (run cts-3). The
-  root sits 3 to 3.5 mm from the farthest sinks and each clkbuf_16 stage costs 0.5 to 0.6 ns at ss;
-  the skew floor is the clock gates' own delay, since their CLK pins count as sinks. The plan's
-  placed trunk with gated trees below its taps was replaced by a tree built by script with the gates
-  cloned to the leaves (specification, floorplan section).
-- Antenna rules: 1,127 nets; diodes from repair_antennas overlapped placed cells (run route-1).
-- Routed timing: the ECO stage's repair round stopped in detailed routing on 88 non-orthogonal wires
-  (DRT-1010), so the release flow runs no round and the setup and hold misses stay (run route-1).
-- Design repair after global routing did not finish and was taken out, leaving 2,609 slew misses.
-- DRC: 3 npc.2 markers, which the closing guide ties to conb_1 cells without placement padding.
-- Gray bus check, scan shift, four-state and utilization pass; their own failing cases run in
-  `make signoff` (Gray bus), `make scan-sim` (swapped chain, on the placed netlist) and
-  `make four-state`.
-- `make signoff` was not run from a clean checkout: the release build ran its stages at the commits
-  named in the run records, with stage outputs kept where only settings that they do not read had
-  changed. The sign-off verdict is from that build.
+- ECO round: after repair on extracted parasitics (setup −0.050 ns, hold +0.202 and +0.021 ns, 433
+  slew misses), routing the design again stopped twice on one repair net (DRT-0206,
+  checkConnectivity), so no repaired database reached sign-off. Its legalization is the first
+  suspect.
+- Core clock tree: the trunk stages, 1.5 mm apart along the channels, were routed round the SRAMs
+  on met3 and met4, and one stage drives 936 fF; that skews the worst setup path by 1.65 ns. The
+  early tail is the SRAM capture flip-flops. No port register is placed at the mean arrival yet.
+- Global routing ends with 209 overflows at the front end's north-east corner and the c1 to c2
+  gap; detailed routing clears them. Design and timing repair on global-route parasitics do not
+  end while overflow is left, so they run in the ECO round.
+- Antennas: 841 nets on the routed design; the ECO round's diodes did not reach sign-off.
+- `make signoff` was not run from a clean checkout; run closure-1 ran stage by stage, each stage
+  at the commit named in its record.
 
 Known weaknesses, found by the bench and by reading the design:
 
@@ -150,20 +150,24 @@ Known weaknesses, found by the bench and by reading the design:
   cycle within about 100 cycles of a search can leave one extra word queued, and the marker then
   shows a cycle late (spread 2 seen on 3 of 12 seeds of an earlier bench). The bench now moves lane
   phases only while no words are written, and the spread is 1 over 24 seeds.
-- Mutant survivors of the default draw (29 of 30 and 18 of 20 caught): a constant bit of the update's
-  error window feed, which only a filter of 5 or more taps reads (sle_update.sv line 220), the late
-  pass's kill condition, where the specification allows either history outcome (line 291), and a
-  clear term of the update's reading flag, whose extra error-bank reads nothing at the ports sees
-  (line 186). The draw of `--seed 3` catches 25 of 30, under the 85% bar, and its survivors are
-  listed in the run record "Mutants over three draws": equivalent logic, clock-gate enables, reset release one edge early,
-  and the same late-pass case.
-- The four-state reset check covers the core and cfg resets. A lane reset that is never applied
-  leaves no unknown at the outputs within its 400 cycles, so that case is not detected.
-- The same-word assertion in `sle_sram` fires in an RTL simulation that starts from all ones before
-  reset has acted. No sign-off check keeps assertions there.
-- The learning loop of the bench cases does not converge. The plant model has no memory, so the
-  cases check bit-exact behaviour, not convergence.
+- Mutant survivors: the default draw catches 29 of 30 (19 of 20 control mutants) and `--seed 3`
+  26 of 30 (18 of 20), both over their bars. The survivors change no port, each for a reason read
+  from the RTL and listed in the run record "Mutants over three draws"; they are judged equivalent
+  by reading, not proved.
+- The four-state reset check now fails when a lane reset is never applied (`make four-state` runs
+  that case). It still checks only that no control output is unknown, not the values.
+- The bench runs from zeros and the mutants from all ones. A run from random start values stops 6
+  ns in on the correction-order assertion in `marlin_sle.sv`, which, like the SRAM model's
+  assertion before it was fixed, is armed before reset has acted. The test plan lists this.
+- The bench cases' update settings (a smoothing filter) do not make the learning loop converge,
+  because the error points are phase while the drive sets the phase step. With the specification's
+  recommended settings (a backward-difference filter, γ and α from the tuning slope), the reference
+  model's loop on the workload plant stays below a tenth of its first sweep's RMS phase error from
+  sweep 15 (189 against 6,619 phase LSBs at sweep 29, run record "Learning loop convergence"), and
+  `make model-check` fails when it does not. No bench case runs those settings yet. The register
+  ranges cap the loop gain at a quarter of the tuning slope times L/1024.
 - The cell count is 56% over the plan's 37,000, mostly in the demodulator's multipliers, the
   update's addend buffer and the flip-flop elastic buffers (run record "First synthesis and the filter size").
-- Global placement takes about 17 minutes on 8 threads, so CI takes 25 to 34 minutes against its
-  20-minute aim (34 minutes on a clean clone of 65422cf at 4 threads).
+- Timing-driven global placement takes about 17 minutes on 8 threads. CI places without timing
+  drive and runs the bench beside placement, and took 9 minutes 23 seconds on a clean clone of
+  e4b5366, within its 20-minute aim.
