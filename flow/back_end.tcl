@@ -45,6 +45,7 @@ set route_iterations 20
 # routing runs no round in the release flow.
 set antenna_rounds 0
 set antenna_margin 10
+set antenna_diodes 0
 
 # Filler cells, widest first
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

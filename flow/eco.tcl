@@ -1,6 +1,6 @@
-# One ECO round on the routed database: with the parasitics that flow/extract.tcl wrote, slew,
-# capacitance, setup and hold are repaired with the placement of unchanged cells locked, the design
-# is routed again, and new antenna misses get diodes. A clean database passes through unchanged.
+# One ECO round on the routed database: with the parasitics that flow/extract.tcl wrote, antenna
+# misses get diodes and slew, capacitance, setup and hold are repaired, and the design is routed
+# again. A clean database passes through unchanged.
 source flow/settings.tcl
 source flow/back_end.tcl
 set_thread_count $::env(THREADS)
@@ -19,7 +19,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 pad_masters
 source flow/front_end.tcl
-source flow/reroute.tcl
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef }
 
 proc summary {label} {
@@ -38,19 +37,26 @@ proc summary {label} {
     return [list $worst [expr {$slew + $cap}]]
 }
 
-# Repair without incremental routing, which sends every changed net through the router's
-# congestion iterations, then every wire destroyed and the design routed again from its guides.
-# Antenna jumpers on these guides left a repair buffer's net unconnected in detailed routing
-# (DRT-0206, run closure-1), so the round gives diodes only.
+# Diodes where the routed wires break the antenna rules, then repair without incremental routing,
+# which sends every changed net through the router's congestion iterations. Every cell may move at
+# legalization, since every wire is then destroyed and the design routed again from new guides:
+# with the unchanged cells locked, legalization left 431 overlaps, and the router stopped on a
+# repair net (DRT-0206, run closure-1).
 lassign [summary "round $round, before"] worst misses
-if {$worst < 0 || $misses > 0} {
-    set locked [lock_placed]
+set violations [check_antennas -report_file ${prefix}_antenna_before.rpt]
+puts "ECO round $round: $violations antenna nets on the routed input"
+if {$worst < 0 || $misses > 0 || $violations > 0} {
+    # Diodes at the routed wires stopped in repair_antennas' own legalization (DPL-0036 on 30 of
+    # them, run closure-1), so they wait for antenna_diodes
+    if {$violations && $antenna_diodes} {
+        repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
     join_front_end
     detailed_placement -max_displacement $eco_displacement
-    unlock $locked
+    check_placement -verbose
     summary "round $round, repaired on the extracted parasitics"
 
     set block [ord::get_db_block]
@@ -60,21 +66,7 @@ if {$worst < 0 || $misses > 0} {
     foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
     global_route -congestion_iterations $route_iterations -allow_congestion
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
-
-    # Diodes where the new routes break the antenna rules
-    set violations [check_antennas -report_file ${prefix}_antenna.rpt]
-    puts "ECO round $round: $violations antenna nets after routing"
-    if {$violations} {
-        set before [net_signatures]
-        set locked [lock_placed]
-        repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
-        join_front_end
-        detailed_placement -max_displacement $eco_displacement
-        unlock $locked
-        destroy_touched $before
-        detailed_route -output_drc ${prefix}_antenna_drc.rpt -verbose 1
-        puts "ECO round $round: [check_antennas] antenna nets after diodes"
-    }
+    puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 }
 check_placement -verbose
 global_connect

@@ -125,5 +125,10 @@ round the macros. The estimates at the tree stage saw the straight path. The nex
 trunk stages about 1 mm apart and routed trunk lengths checked after global routing, or its
 trunk nets on met1 to met4 as well.
 
+The clock tree check on the final database, extracted at the sign-off's corners
+(``runs/closure-1/clock_tree_final.txt``), reads core_clk at 4.761 ns insertion and 2.207 ns skew at
+ss, and 1.786 and 0.792 ns at ff, against 3.894 and 1.070 ns at ss on the tree stage's estimates.
+The lanes pass (1.911 ns and 0.183 ns worst at ss). The difference is the routed trunks.
+
 Not run: the ECO round (above), the Gray bus check, the scan shift simulation and the four-state
 check on this database; ``make signoff`` from a clean checkout.

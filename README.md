@@ -43,7 +43,7 @@ Run closure-1 ran placement with the flow of commit 28a636d and the later stages
 | Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | −1.876 ns, 100 endpoints (fails); the worst path's launch clock is 1.65 ns late through a detoured trunk | signoff-2 |
 | Hold at every corner | ≥ 0 | −0.860 ns at ss, −0.355 ns at ff (fails) | signoff-2 |
 | Flow against sign-off | within about 5% | slack equal at the 20 worst setup and hold endpoints; latency 5.0% above, the SDC's late derate | correlation on route-1 |
-| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 3.894 ns, 1.070 ns on placement estimates (fails); mean arrival 3.372 ns at sign-off | cts-4, signoff-2 |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.761 ns, 2.207 ns on the extracted final database (fails; 3.894 and 1.070 ns on the tree stage's estimates); mean arrival 3.372 ns at sign-off | clock tree check on closure-1, cts-4, signoff-2 |
 | Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.927 ns, 0.174 ns worst | cts-4 |
 | Port registers from the mean arrival | ≤ 500 ps | 1.034 ns at ss, 3 of 90 over (fails) | signoff-2 |
 | Clock-pin slew at tt | ≤ 150 ps | 166 ps at 24 of 9,791 pins (fails) | signoff-2 |
