@@ -66,10 +66,43 @@ routing on a repair buffer's net (DRT-0206, checkConnectivity: u_cordic/net22734
 reached). The round now gives diodes only.
 
 Run again with the jumpers left out, the round stopped in the same place on the same net, so the
-jumpers were not the cause. The net is one that the round's repair made. Its cells and their
-legalization with the unchanged cells locked are the first suspects, and ``check_placement`` before
-the router would say; this was not run. The run's final database is therefore the routed one,
-without an ECO round.
+jumpers were not the cause. ``check_placement`` after the round's legalization then found 12 cells
+out of rows and 431 overlaps (for example place11602, a buf_12, over a tap cell): repair had resized
+cells that were locked, and legalization cannot move a locked cell. Since the round routes the
+whole design again anyway, it now legalizes with every cell free and checks the placement before
+routing. Diodes at the routed wires, the round's first step in that version, stopped inside
+repair_antennas on its own legalization (DPL-0036, 30 diodes), so the round gives no diodes for
+now (``antenna_diodes`` 0).
+
+With every cell free at legalization the round ran through (``runs/closure-1/eco_rounds.txt``):
+the design was routed again to 0 router violations (4.30 m of wire, 554,039 vias), and the
+extraction at the start of the next round read it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func mode, flow extraction at the sign-off's corners
+     - Routed, round's input
+     - After the round
+   * - Setup at ss
+     - −1.876 ns, TNS −85.4 ns
+     - −2.908 ns, TNS −175.4 ns
+   * - Hold at ss and ff
+     - −0.860 ns, −0.355 ns
+     - −0.140 ns, −0.239 ns
+   * - Slew and capacitance misses at ss
+     - 1,676 and 77
+     - 652 and 30
+   * - Antenna nets
+     - 841
+     - 999 (no diodes)
+
+Hold and slew improved, but setup got worse: routing the whole design again also routed the
+clock trunks again, on other detours, and the repair had been made against the old clock
+arrivals. A second round's repair took setup to −0.284 ns and hold to +0.151 and +0.022 ns before
+it too would route everything again; it was stopped there, since a round that moves the trunks
+cannot converge. The round needs the clock nets kept (routed first and left in place, or guided)
+while the data nets are routed again. This database did not go through sign-off.
 
 Sign-off on the routed design (run signoff-2)
 ---------------------------------------------
@@ -130,5 +163,5 @@ The clock tree check on the final database, extracted at the sign-off's corners
 ss, and 1.786 and 0.792 ns at ff, against 3.894 and 1.070 ns at ss on the tree stage's estimates.
 The lanes pass (1.911 ns and 0.183 ns worst at ss). The difference is the routed trunks.
 
-Not run: the ECO round (above), the Gray bus check, the scan shift simulation and the four-state
+Not run: sign-off on the ECO round's result (above), the Gray bus check, the scan shift simulation and the four-state
 check on this database; ``make signoff`` from a clean checkout.

@@ -131,7 +131,7 @@ parasitics. Each run has a record in this folder.
      - cts-4
    * - closure-1
      - aad4079 RTL, flow at 3612001
-     - routed, streamed; ECO round stopped (DRT-0206)
+     - routed, streamed; one ECO round, not streamed (see record)
      - −1.876
      - −85.434
      - −0.860 (ss), −0.355 (ff)

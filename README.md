@@ -13,9 +13,9 @@ The design is **not signed off**. The closure pass (run closure-1) rebuilt every
 flow's parasitics set to the sign-off's corners, the front end fenced within 3.6 mm of the clock
 pin, and the revised core clock tree of clock-inverter trunks. The sign-off on its routed design
 (run signoff-2) passes 25 checks, DRC and LVS among them, and leaves antenna, slack, clocks and
-electrical open, each in `signoff/pending` with its figure. The ECO round that repairs slack and
-slew on extracted parasitics stopped in detailed routing, so the figures are those of the routed
-design before any ECO. The picture shows run closure-1.
+electrical open, each in `signoff/pending` with its figure. The ECO round, which repairs on
+extracted parasitics and routes the design again, improved hold and slew but moved the clock
+trunks and lost setup, so no repaired database went to sign-off. The picture shows run closure-1.
 
 ## RTL freeze
 
@@ -130,17 +130,19 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 `signoff/pending` lists every check that the last sign-off run left open, each with its figure and
 run. In short:
 
-- ECO round: after repair on extracted parasitics (setup −0.050 ns, hold +0.202 and +0.021 ns, 433
-  slew misses), routing the design again stopped twice on one repair net (DRT-0206,
-  checkConnectivity), so no repaired database reached sign-off. Its legalization is the first
-  suspect.
+- ECO round: repair on extracted parasitics reached setup −0.050 ns and hold +0.202 and +0.021 ns,
+  but routing the whole design again also rerouted the clock trunks, and the result read setup
+  −2.908 ns, hold −0.140 and −0.239 ns, 652 slew misses (run closure-1). The round must keep the
+  clock nets in place while it routes the data nets again. Its first version stopped on DRT-0206
+  because repair resized locked cells (431 overlaps); it now legalizes with every cell free.
 - Core clock tree: the trunk stages, 1.5 mm apart along the channels, were routed round the SRAMs
   on met3 and met4, and one stage drives 936 fF; that skews the worst setup path by 1.65 ns. The
   early tail is the SRAM capture flip-flops. No port register is placed at the mean arrival yet.
 - Global routing ends with 209 overflows at the front end's north-east corner and the c1 to c2
   gap; detailed routing clears them. Design and timing repair on global-route parasitics do not
   end while overflow is left, so they run in the ECO round.
-- Antennas: 841 nets on the routed design; the ECO round's diodes did not reach sign-off.
+- Antennas: 841 nets on the routed design. Diodes stop inside repair_antennas' own legalization
+  (DPL-0036), so the flow inserts none yet (`antenna_diodes` 0).
 - `make signoff` was not run from a clean checkout; run closure-1 ran stage by stage, each stage
   at the commit named in its record.
 
