@@ -29,13 +29,16 @@ outline that 45% starting utilization gives for the frozen netlist is now fixed:
 | Core | (10.12, 10.88) to (3,139.04, 2,091.68) um, 3,128.92 x 2,080.80 um |
 | Utilization at the floorplan | 45.00% (cells after scan 601,482 um², SRAMs 2,276,308 um²) |
 
-A later RTL change needs a reason from a report, a review or a failing test, and names it.
+A later RTL change needs a reason from a report, a review or a failing test, and names it. The one
+change since, to the SRAM model's assertion, leaves the netlist's cells unchanged (run record "RTL
+freeze").
 
 ## Targets and results
 
 Figures name the run that made them; the runs are in `runs/runs.rst` and their records beside it.
-Run closure-1 ran placement with the flow of commit 28a636d and the later stages with that of 3612001 (record closure-1), and run signoff-2 is
-`signoff run` on its routed design. Figures that rest on the SRAM's typical-only Liberty view
+Run closure-1 ran placement with the flow of commit 28a636d, the tree, routing and GDS with that of
+3612001, and its ECO round with that of 02a9218 (record closure-1); run signoff-2 is `signoff run`
+on its routed design. Figures that rest on the SRAM's typical-only Liberty view
 (paths through SRAM pins, power, IR drop) are estimates.
 
 | Target | Limit | Result | Run |
