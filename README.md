@@ -67,7 +67,7 @@ on its routed design. Figures that rest on the SRAM's typical-only Liberty view
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | closure-1 |
 | Final utilization | reported | 47.22% (67,677 cells of 743,601 um² and the SRAMs) | closure-1 |
 | Power and IR drop | drop ≤ 3% | 171.8 mW (estimate), 0.59% | signoff-2 |
-| CI time | 20 minutes | 9 minutes 23 seconds on a clean clone of e4b5366 | CI |
+| CI time | 20 minutes | 7 minutes 21 seconds on a clean clone of df4dc5a | CI |
 
 ## Layout of the repository
 
@@ -102,7 +102,7 @@ checks for unconstrained endpoints, unmatched constraints, illegal macros and un
 the floorplan, outline and scan checks with their failing cases, then `signoff run --early` on the
 placed database. CI places without timing drive (`CI_PLACEMENT=fast`), since none of its checks
 depends on it; the release flow places timing-driven. `.ci/run` installs what is missing and calls
-it. A clean clone of commit e4b5366 passed it in 9 minutes 23 seconds at 6 threads for each half.
+it. A clean clone of commit df4dc5a passed it in 7 minutes 21 seconds at 6 threads for each half.
 
 ## Flow
 
@@ -174,5 +174,5 @@ Known weaknesses, found by the bench and by reading the design:
 - The cell count is 56% over the plan's 37,000, mostly in the demodulator's multipliers, the
   update's addend buffer and the flip-flop elastic buffers (run record "First synthesis and the filter size").
 - Timing-driven global placement takes about 17 minutes on 8 threads. CI places without timing
-  drive and runs the bench beside placement, and took 9 minutes 23 seconds on a clean clone of
-  e4b5366, within its 20-minute aim.
+  drive and runs the bench beside placement, and took 7 minutes 21 seconds on a clean clone of
+  df4dc5a, within its 20-minute aim.
