@@ -132,6 +132,38 @@ model-check:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function
 
+# The bench from random start values, on the resets run and the workload case. Verilator takes the
+# clock gate from the kit's cell models, and +verilator+rand+reset+2 fills every variable and memory
+# that the sources leave without a start value.
+.PHONY: random-start
+VERILATOR ?= verilator
+RANDOM_START_SEED ?= 1
+CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+
+random-start: $(DESIGN) $(RTL) $(BENCH_FILES) tb/models/$(SRAM_MASTER).sv
+	@mkdir -p $(BUILD)/random_start
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		-Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) \
+		--Mdir $(BUILD)/random_start/obj -o bench --top-module tb_marlin_sle -Itb \
+		-v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v tb/models/$(SRAM_MASTER).sv $(RTL) $(BENCH_FILES) \
+		> $(BUILD)/random_start/verilate.log 2>&1 || { tail -30 $(BUILD)/random_start/verilate.log; exit 1; }
+	@failed=0; \
+	for run in resets workload; do \
+		case $$run in workload) args="+test=workload +case=workload";; *) args="+test=$$run";; esac; \
+		log=$(BUILD)/random_start/$$run.log; \
+		$(BUILD)/random_start/obj/bench +verilator+rand+reset+2 +verilator+seed+$(RANDOM_START_SEED) $$args > $$log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+			echo "random start, seed $(RANDOM_START_SEED), $$args: pass"; \
+		else \
+			grep -m 3 "BENCH FAIL\|%Error" $$log; \
+			echo "random start, seed $(RANDOM_START_SEED), $$args: FAIL (exit $$code, $$log)"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
 early: $(BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.odb -j $(THREADS) --out $(BUILD)/signoff_early
 
@@ -285,7 +317,7 @@ scan-sim-final: $(BUILD)/final.odb tests/scan_shift.py tests/scan_shift_tb.sv
 # open; any other miss fails the target at the end.
 OWN_CHECKS := scan-sim-final:scan_shift_simulation four-state:four_state \
 	check-final-clock-tree:clock_tree_targets check-gray-bus:gray_bus_spread \
-	test-check-gray-bus:- final-utilization:-
+	test-check-gray-bus:- final-utilization:- random-start:-
 final-checks:
 	@failed=""; \
 	for pair in $(OWN_CHECKS); do \

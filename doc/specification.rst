@@ -761,8 +761,9 @@ The table maps each test that the requirements ask for to the bench task that co
    * - Resets from a random start state
      - every run starts from the simulator's start state; every reset is asserted at a random phase
        of traffic
-     - sign-off runs the bench from zeros and the mutants from all ones; a run from random values is
-       not in the run list (below)
+     - sign-off runs the bench from zeros and the mutants from all ones; ``make random-start`` runs
+       ``resets`` and ``workload case=workload`` from random values (``+verilator+rand+reset+2``,
+       seed 1), and both pass
    * - Resets in each cycle of a transfer between clocks
      - ``resets``: core_reset_across_access (each of 33 core cycles of an access), cfg_reset_across_access
        (each of 16 cfg cycles of a write), overlapping_resets (each order of core and cfg);
@@ -784,7 +785,10 @@ steps are in flight, after which the next pass's corrections must follow from it
 
 Open items of the test plan:
 
-- A run from random start values (``+verilator+rand+reset+2``) stops 6 ns in, before reset has
-  acted, on the write-after-read assertion of the top level, so that run is not in the run list.
+- The run from random start values (``make random-start``) covers ``resets`` and the workload
+  case at seed 1, outside the run list. Every run stopped 6 ns in, before reset had acted, on the
+  write-after-read assertion of the top level, which now waits for the first core edge in reset.
+  With that change all nine runs of the run list pass from random values at seeds 1 and 4, run
+  once by hand. No other seed has been run.
 - Lane and core resets that overlap are run with random offsets (deskew_after_resets,
   all_resets_together), not stepped through each cycle of the pointer-clear handshake.

@@ -61,6 +61,42 @@ Changes after the freeze
      - the bench from an all-ones start stopped at 6 ns on that assertion, before reset had acted
      - none: the flag feeds only the assertion, and synthesis gives the same cells, numbered
        differently (3 cells renamed in the synthesized netlist)
+   * - rtl/marlin_sle.sv
+     - the write-after-read assertion checks only after the first core edge in reset
+     - every bench run from random start values stopped at 6 ns on that assertion, before reset had
+       acted
+     - the flag is not in the netlist, but synthesis gives 57,854 cells against 57,827, all 27 in
+       ``u_regs``, which the change does not touch (not yet explained)
+
+The top level's write-after-read assertion had the same fault as the SRAM model's. A bench built
+with Verilator from random start values (``+verilator+rand+reset+2``, seeds 1 and 4) stopped every
+one of its nine runs at the first core edge::
+
+    [6000] %Error: marlin_sle.sv:755: Assertion failed in tb_marlin_sle.dut: 'assert' failed.
+
+We now hold the check off with a flag that starts set and is cleared by the first core edge with
+the core reset asserted, so it stays live through every later reset. The flag feeds only the
+assertion, which synthesis removes (``chformal -remove``), and the flag goes with it. After the
+change all nine runs pass at seeds 1 and 4, and ``make random-start`` runs ``resets`` and the
+workload case at seed 1. Synthesis of the changed RTL (``make synth`` into a scratch build, 58 s)
+was compared with that of the unchanged RTL, which matches run closure-1's netlist cell for cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - ``u_regs``
+   * - unchanged RTL, and run closure-1
+     - 57,827
+     - 1,461
+   * - with the assertion change
+     - 57,854
+     - 1,488
+
+The 27 extra cells all lie in ``u_regs``, whose source did not change, and no flag or assertion
+logic is in the netlist. Equivalence of the two netlists was not run, so the cause of the
+difference is still open.
 
 The run-1 register-port read path (run signoff-1: −2.502 ns at ss from u_corr_even's capture
 flops into u_regport) called for no pipeline stage: its time went into one 1.26 pF net from a
