@@ -41,11 +41,15 @@ set route_iterations 20
 
 # Antenna repair: jumpers on the guides after global routing, diodes after detailed routing
 # (flow/antenna.tcl) in up to antenna_rounds rounds, and again in each ECO round; the margin in
-# percent on the rule's ratio. The ECO round routes the design again, so the stage after detailed
-# routing runs no round in the release flow.
+# percent on the rule's ratio. The ECO rounds add the diodes on extracted parasitics, so the stage
+# after detailed routing runs no round in the release flow.
 set antenna_rounds 0
 set antenna_margin 10
-set antenna_diodes 0
+# Diodes in each ECO round, in up to eco_antenna_passes passes of repair and routing. repair_antennas
+# legalizes its diodes itself, and with the front end's fence in place three of them found no site
+# (DPL-0036, run route-1): the ECO round removes the fence first.
+set antenna_diodes 1
+set eco_antenna_passes 1
 
 # Filler cells, widest first
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

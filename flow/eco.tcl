@@ -1,6 +1,6 @@
-# One ECO round on the routed database: with the parasitics that flow/extract.tcl wrote, antenna
-# misses get diodes and slew, capacitance, setup and hold are repaired, and the design is routed
-# again. A clean database passes through unchanged.
+# One ECO round on the routed database: with the parasitics that flow/extract.tcl wrote, slew,
+# capacitance, setup and hold are repaired, antenna misses get diodes, and only the nets that the
+# edits touched are routed again. A clean database passes through unchanged.
 source flow/settings.tcl
 source flow/back_end.tcl
 set_thread_count $::env(THREADS)
@@ -16,9 +16,11 @@ unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 set_dont_use $dont_use
 pad_masters
 source flow/front_end.tcl
+source flow/reroute.tcl
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef }
 
 proc summary {label} {
@@ -37,35 +39,51 @@ proc summary {label} {
     return [list $worst [expr {$slew + $cap}]]
 }
 
-# Diodes where the routed wires break the antenna rules, then repair without incremental routing,
-# which sends every changed net through the router's congestion iterations. Every cell may move at
-# legalization, since every wire is then destroyed and the design routed again from new guides:
-# with the unchanged cells locked, legalization left 431 overlaps, and the router stopped on a
-# repair net (DRT-0206, run closure-1).
+# The round keeps the routed design and routes again only what it changes. A full reroute of the
+# repaired design (run closure-1) sent the clock trunks round the SRAMs on other detours and took
+# setup from -0.050 ns after repair to -2.908 ns. Here unchanged cells are locked at legalization,
+# so that only new and resized cells move (locking before repair left resized cells overlapping,
+# 431 of them, and DRT-0206), and only nets whose pins changed or moved lose their wires. The
+# clock nets keep theirs unless a sink on them was resized.
 lassign [summary "round $round, before"] worst misses
 set violations [check_antennas -report_file ${prefix}_antenna_before.rpt]
 puts "ECO round $round: $violations antenna nets on the routed input"
 if {$worst < 0 || $misses > 0 || $violations > 0} {
-    # Diodes at the routed wires stopped in repair_antennas' own legalization (DPL-0036 on 30 of
-    # them, run closure-1), so they wait for antenna_diodes
-    if {$violations && $antenna_diodes} {
-        repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
-    }
+    # The fence has placed the front end; new cells are now legalized next to their pins, inside
+    # it or out (repair_antennas legalizes its diodes itself and knows no fence)
+    release_front_end
+    global_route -start_incremental
+    set before [net_signatures]
+    set masters [inst_masters]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
-    join_front_end
+    set locked [lock_unchanged $masters]
     detailed_placement -max_displacement $eco_displacement
+    unlock $locked
     check_placement -verbose
     summary "round $round, repaired on the extracted parasitics"
-
-    set block [ord::get_db_block]
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-    global_route -congestion_iterations $route_iterations -allow_congestion
+    puts "ECO round $round: [destroy_touched $before] nets touched by repair"
+    global_route -end_incremental -allow_congestion
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+
+    # Diodes on the nets that still break the antenna rules, then those nets routed again
+    for {set pass 0} {$pass < $eco_antenna_passes} {incr pass} {
+        set violations [check_antennas -report_file ${prefix}_antenna_$pass.rpt]
+        puts "ECO round $round, antenna pass $pass: $violations nets"
+        if {$violations == 0 || !$antenna_diodes} break
+        set before [net_signatures]
+        set masters [inst_masters]
+        set locked [lock_unchanged $masters]
+        repair_antennas -diode_only -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+        # repair_antennas legalizes its diodes without the padding, and 14 of them landed beside
+        # padded cells (DPL-0011 in check_placement, closure-1)
+        detailed_placement -max_displacement $eco_displacement
+        unlock $locked
+        check_placement -verbose
+        puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
+        detailed_route -output_drc ${prefix}_drc_antenna_$pass.rpt -verbose 1
+    }
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 }
 check_placement -verbose

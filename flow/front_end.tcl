@@ -14,3 +14,12 @@ proc join_front_end {} {
     }
     puts "cells joining the front-end fence: $joined"
 }
+# After routing, the fence has done its work: removing it lets legalization put new cells next to
+# their pins wherever they are
+proc release_front_end {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup front_end]
+    if {$group ne "NULL"} { odb::dbGroup_destroy $group }
+    set region [$block findRegion front_end]
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}

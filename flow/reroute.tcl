@@ -37,3 +37,31 @@ proc lock_placed {} {
 proc unlock {locked} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+
+# Each placed instance's master, before an edit
+proc inst_masters {} {
+    set result {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set result [$inst getName] [[$inst getMaster] getName]
+    }
+    return $result
+}
+# Locks the placed instances that an edit left as they were, so that legalization moves only new and
+# resized cells; returns them for unlock. Padded masters stay free: the legalizer keeps no padding
+# round a locked cell, and diodes were legalized beside locked conb_1 and and2_0 cells, which
+# check_placement then rejected (DPL-0011, closure-1).
+proc lock_unchanged {masters} {
+    global padded_masters
+    set padded [lmap {master sites} $padded_masters { set master }]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getName] in $padded} continue
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            lappend locked $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    return $locked
+}
