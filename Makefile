@@ -330,10 +330,11 @@ final-checks:
 
 # Every stage to GDS, the sign-off in func and shift at every corner, then the own checks. The
 # target fails where sign-off fails (a miss not on the pending list) or an own check misses
-# outside it.
+# outside it. A release run passes SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
 

@@ -47,8 +47,10 @@ set antenna_rounds 0
 set antenna_margin 10
 # Diodes in each ECO round, in up to eco_antenna_passes passes of repair and routing. repair_antennas
 # legalizes its diodes itself, and with the front end's fence in place three of them found no site
-# (DPL-0036, run route-1): the ECO round removes the fence first.
-set antenna_diodes 1
+# (DPL-0036, run route-1), so the ECO round removes the fence first. The diodes then legalize, but
+# on closure-1 a pass put 3,736 of them on 842 nets, and detailed routing still had 1,237
+# violations (met1 shorts) after eight iterations, so the release flow inserts none yet.
+set antenna_diodes 0
 set eco_antenna_passes 1
 
 # Filler cells, widest first
@@ -58,4 +60,13 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # the largest move in sites and rows of a new cell at legalization. Diodes at the SRAMs' pins found
 # no place within the placer's default of 500 sites and 100 rows (DPL-0036).
 set eco_hold_margin 0.02
+
+# Clock edits in the ECO round at the slow corner, with the late derate: port registers further than
+# port_skew_target ns from the mean core_clk arrival get their own leaf from a sub or mid within
+# port_leaf_reach um (sign-off allows 500 ps), and leaves with a sink slower than leaf_slew_limit ns
+# step up. At 0.25 ns the slow corner picked out exactly the 24 pins that missed 150 ps at the
+# typical corner in run signoff-2.
+set port_skew_target 0.3
+set port_leaf_reach 600.0
+set leaf_slew_limit 0.23
 set eco_displacement {2000 400}

@@ -21,6 +21,7 @@ set_dont_use $dont_use
 pad_masters
 source flow/front_end.tcl
 source flow/reroute.tcl
+source flow/clock_eco.tcl
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef }
 
 proc summary {label} {
@@ -48,13 +49,19 @@ proc summary {label} {
 lassign [summary "round $round, before"] worst misses
 set violations [check_antennas -report_file ${prefix}_antenna_before.rpt]
 puts "ECO round $round: $violations antenna nets on the routed input"
-if {$worst < 0 || $misses > 0 || $violations > 0} {
-    # The fence has placed the front end; new cells are now legalized next to their pins, inside
-    # it or out (repair_antennas legalizes its diodes itself and knows no fence)
-    release_front_end
-    global_route -start_incremental
-    set before [net_signatures]
-    set masters [inst_masters]
+
+# The fence has placed the front end; new cells are now legalized next to their pins, inside it or
+# out (repair_antennas legalizes its diodes itself and knows no fence)
+release_front_end
+global_route -start_incremental
+set before [net_signatures]
+set masters [inst_masters]
+
+# Port registers to the mean arrival and slow leaves stepped up, ahead of repair
+set clock_edits [hang_port_registers $port_skew_target $port_leaf_reach core_port_leaf_$round]
+incr clock_edits [upsize_slow_leaves $leaf_slew_limit]
+
+if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
@@ -63,6 +70,9 @@ if {$worst < 0 || $misses > 0 || $violations > 0} {
     unlock $locked
     check_placement -verbose
     summary "round $round, repaired on the extracted parasitics"
+    sta::redirect_file_begin ${prefix}_electrical.rpt
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
     puts "ECO round $round: [destroy_touched $before] nets touched by repair"
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
