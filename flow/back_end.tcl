@@ -61,11 +61,10 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # no place within the placer's default of 500 sites and 100 rows (DPL-0036).
 set eco_hold_margin 0.02
 
-# Clock edits in the ECO round at the slow corner, with the late derate: port registers further than
-# port_skew_target ns from the mean core_clk arrival get their own leaf from a sub or mid within
-# port_leaf_reach um (sign-off allows 500 ps), and leaves with a sink slower than leaf_slew_limit ns
-# step up. At 0.25 ns the slow corner picked out exactly the 24 pins that missed 150 ps at the
-# typical corner in run signoff-2.
+# Clock edits in the ECO round at the slow corner, with the late derate: leaves with a sink slower
+# than leaf_slew_limit ns step up. At 0.25 ns the slow corner picked out exactly the 24 pins that
+# missed 150 ps at the typical corner in run signoff-2. port_skew_target and port_leaf_reach serve
+# hang_port_registers, which the round does not call.
 set port_skew_target 0.3
 set port_leaf_reach 600.0
 set leaf_slew_limit 0.23

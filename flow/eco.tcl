@@ -57,9 +57,10 @@ global_route -start_incremental
 set before [net_signatures]
 set masters [inst_masters]
 
-# Port registers to the mean arrival and slow leaves stepped up, ahead of repair
-set clock_edits [hang_port_registers $port_skew_target $port_leaf_reach core_port_leaf_$round]
-incr clock_edits [upsize_slow_leaves $leaf_slew_limit]
+# Slow leaves stepped up, ahead of repair. Port registers keep their leaves: with leaves of their
+# own from mids up to 600 um away (hang_port_registers), the routed branches put them 1.2 ns late
+# (closure-1).
+set clock_edits [upsize_slow_leaves $leaf_slew_limit]
 
 if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -74,6 +75,7 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     report_check_types -max_slew -max_capacitance -violators
     sta::redirect_file_end
     puts "ECO round $round: [destroy_touched $before] nets touched by repair"
+    puts "ECO round $round: [reroute_slow_nets ${prefix}_electrical.rpt] nets with slew misses routed again"
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 

@@ -65,3 +65,34 @@ proc lock_unchanged {masters} {
     }
     return $locked
 }
+
+# Nets that still miss their slew limit after repair, read from a report_check_types file, are
+# routed again from new guides. Repair sees a net by its Steiner tree, so a net that the router
+# took on a long detour keeps its miss however it is buffered (a buf_4 with two loads at 5.44 ns on
+# 0.87 pF, closure-1). Reconnecting a load marks the net for incremental global routing.
+proc reroute_slow_nets {report} {
+    set nets {}
+    set section ""
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^max (\w+)} $line -> section]} continue
+        if {$section ne "slew" || ![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+    }
+    close $file
+    dict for {name net} $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    return [dict size $nets]
+}
