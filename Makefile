@@ -317,7 +317,7 @@ scan-sim-final: $(BUILD)/final.odb tests/scan_shift.py tests/scan_shift_tb.sv
 # open; any other miss fails the target at the end.
 OWN_CHECKS := scan-sim-final:scan_shift_simulation four-state:four_state \
 	check-final-clock-tree:clock_tree_targets check-gray-bus:gray_bus_spread \
-	test-check-gray-bus:- final-utilization:- random-start:-
+	test-check-gray-bus:- final-utilization:- random-start:random_start
 final-checks:
 	@failed=""; \
 	for pair in $(OWN_CHECKS); do \

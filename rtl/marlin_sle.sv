@@ -749,18 +749,9 @@ module marlin_sle #(
 
   assign status = status_q;
 
-  // Every correction point must be written after the synthesizer has read it in this sweep. The
-  // check waits for the first core edge in reset, because before reset has acted the units' state
-  // is arbitrary and a random start can raise corr_write. The flag's start value matters to
-  // simulation alone, and synthesis removes the flag with the assertion.
-  logic unchecked_q = 1'b1;
-
+  // Every correction point must be written after the synthesizer has read it in this sweep
   always_ff @(posedge core_clk) begin
-    unchecked_q <= unchecked_q & rst_n;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!unchecked_q && corr_write) begin
+    if (corr_write) begin
       assert ({1'b0, corr_write_point} < read_point);
     end
   end
