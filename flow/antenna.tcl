@@ -22,7 +22,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     set locked [lock_placed]
     repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
     join_front_end
-    detailed_placement -max_displacement $eco_displacement
+    legalize -max_displacement $eco_displacement
     unlock $locked
     check_placement -verbose
     puts "antenna round $round: [destroy_touched $before] nets touched"

@@ -371,7 +371,7 @@ unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
 join_front_end
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Sinks below a net of the core tree: register and SRAM clock pins. A clock gate's CLK pin is a
@@ -454,7 +454,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     puts [format "balance pass %d, target %.3f ns" $pass $target]
     if {![balance_points $target]} break
     join_front_end
-    detailed_placement
+    legalize
     estimate_parasitics -placement
 }
 dict for {name range} [point_latencies] {
@@ -588,7 +588,7 @@ set hold_margin 0.05
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 join_front_end
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
@@ -597,7 +597,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 unset_dont_touch $core_tree_cells
 unset_dont_touch [get_cells *_clk_port]
 join_front_end
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -67,7 +67,7 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
     set locked [lock_unchanged $masters]
-    detailed_placement -max_displacement $eco_displacement
+    legalize -max_displacement $eco_displacement
     unlock $locked
     check_placement -verbose
     summary "round $round, repaired on the extracted parasitics"
@@ -90,7 +90,7 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
         repair_antennas -diode_only -iterations 1 -ratio_margin $antenna_margin -allow_congestion
         # repair_antennas legalizes its diodes without the padding, and 14 of them landed beside
         # padded cells (DPL-0011 in check_placement, closure-1)
-        detailed_placement -max_displacement $eco_displacement
+        legalize -max_displacement $eco_displacement
         unlock $locked
         check_placement -verbose
         puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"

@@ -46,7 +46,7 @@ puts "repair cells joining the front-end fence: $joined"
 
 # Legalization
 pad_masters
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -137,6 +137,42 @@ proc pad_masters {} {
     }
 }
 
+# Legalization with the padded masters kept row_end_clearance sites from the ends of their rows.
+# With a padded conb_1 seven sites from a row's start and hold buffers at the lane pins, outside the
+# core, detailed_placement crashed in its padding check (signal 11 in PlacementDRC::checkPadding,
+# every time, on one placement of the release attempt).
+set row_end_clearance 20
+proc legalize {args} {
+    global padded_masters row_end_clearance
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set clearance [expr {$row_end_clearance * $site_width}]
+    set masters [dict keys $padded_masters]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] ni $masters} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach span [dict get $rows [$box yMin]] {
+            lassign $span start end
+            if {[$box xMin] < $start || [$box xMax] > $end} continue
+            set shift 0
+            if {[$box xMin] - $clearance < $start} { set shift [expr {$start + $clearance - [$box xMin]}] }
+            if {[$box xMax] + $clearance > $end} { set shift [expr {$end - $clearance - [$box xMax]}] }
+            if {$shift} {
+                lassign [$inst getLocation] x y
+                $inst setLocation [expr {$x + $shift}] $y
+            }
+            break
+        }
+    }
+    detailed_placement {*}$args
+}
+
 # Placement repair
 set setup_margin 0.0
 set slew_margin 10
