@@ -763,7 +763,7 @@ The table maps each test that the requirements ask for to the bench task that co
        of traffic
      - sign-off runs the bench from zeros and the mutants from all ones; ``make random-start`` runs
        ``resets`` and ``workload case=workload`` from random values (``+verilator+rand+reset+2``,
-       seed 1), and both pass
+       seed 1), and both fail on the frozen RTL (listed below)
    * - Resets in each cycle of a transfer between clocks
      - ``resets``: core_reset_across_access (each of 33 core cycles of an access), cfg_reset_across_access
        (each of 16 cfg cycles of a write), overlapping_resets (each order of core and cfg);
@@ -786,9 +786,9 @@ steps are in flight, after which the next pass's corrections must follow from it
 Open items of the test plan:
 
 - The run from random start values (``make random-start``) covers ``resets`` and the workload
-  case at seed 1, outside the run list. Every run stopped 6 ns in, before reset had acted, on the
-  write-after-read assertion of the top level, which now waits for the first core edge in reset.
-  With that change all nine runs of the run list pass from random values at seeds 1 and 4, run
-  once by hand. No other seed has been run.
+  case at seed 1, outside the run list. Every run stops 6 ns in, before reset has acted, on the
+  write-after-read assertion of the top level. With the assertion waiting for the first core edge
+  in reset, all nine runs of the run list passed from random values at seeds 1 and 4, run once by
+  hand. That change is not in the release (run record "RTL freeze"), so the run is a listed miss.
 - Lane and core resets that overlap are run with random offsets (deskew_after_resets,
   all_resets_together), not stepped through each cycle of the pointer-clear handshake.

@@ -66,7 +66,8 @@ Changes after the freeze
      - every bench run from random start values stopped at 6 ns on that assertion, before reset had
        acted
      - the flag is not in the netlist, but synthesis gives 57,854 cells against 57,827, all 27 in
-       ``u_regs``, which the change does not touch (not yet explained)
+       ``u_regs``, which the change does not touch (not yet explained); taken back out for release
+       1.0 (below)
 
 The top level's write-after-read assertion had the same fault as the SRAM model's. A bench built
 with Verilator from random start values (``+verilator+rand+reset+2``, seeds 1 and 4) stopped every
@@ -97,6 +98,14 @@ was compared with that of the unchanged RTL, which matches run closure-1's netli
 The 27 extra cells all lie in ``u_regs``, whose source did not change, and no flag or assertion
 logic is in the netlist. Equivalence of the two netlists was not run, so the cause of the
 difference is still open.
+
+The changed netlist was then taken through the release flow. Its placement overflowed global
+routing at 2,414 places against closure-1's 209, at the same two channel mouths, and detailed
+routing still had 1,492 violations after nine iterations, so that run was stopped. The routing
+margin at those mouths is too thin for a release to carry a netlist change this session, so the
+change was taken back out: release 1.0 is built from the frozen RTL, whose synthesized netlist is
+closure-1's cell for cell, and ``make random-start`` stays in the final checks as an open miss
+(pending row random_start). The fix goes back in once global routing has margin.
 
 The run-1 register-port read path (run signoff-1: −2.502 ns at ss from u_corr_even's capture
 flops into u_regport) called for no pipeline stage: its time went into one 1.26 pF net from a

@@ -149,3 +149,43 @@ parasitics. Each run has a record in this folder.
      - DRC 0
      -
      - closure-1
+   * - tree-5, tree-5b
+     - aad4079 RTL, flow at 601b2ce with trunk stages at the bends, closure-1 placement
+     - global routing (stopped there)
+     - −2.210 (tree-5), −1.710 (tree-5b)
+     - −130.1, −94.2
+     - +0.037 and −0.056 (tree-5), −1.055 and −0.451 (tree-5b)
+     - 158, 136
+     - not run
+     - not read
+     - tree-5
+   * - closure-2
+     - closure-1's routed design, ECO at 07fddc5 (two rounds)
+     - ECO on the routed design, not streamed
+     - −0.334
+     - −1.50
+     - +0.206 (ss), +0.024 (ff)
+     - 
+     - 0 router violations
+     - not read
+     - closure-2
+   * - signoff-3
+     - as closure-2
+     - full sign-off run, SIGNOFF FAIL under a probe name (25 checks pass)
+     - −0.334
+     - −1.50
+     - +0.206 (ss), +0.032 (tt), +0.024 (ff)
+     -
+     - DRC 0
+     - 751,210 (final cells)
+     - closure-2
+   * - release attempts
+     - 7907d5e, ce29008, 07fddc5, 616e7e5 from clean clones
+     - clock tree synthesis (616e7e5: segmentation fault in the legalizer)
+     - not reached
+     -
+     -
+     - 2,414 (07fddc5)
+     -
+     -
+     - release-attempt

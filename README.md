@@ -9,13 +9,16 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 
 ![Routed layout](runs/route.png)
 
-The design is **not signed off**. The closure pass (run closure-1) rebuilt every stage with the
-flow's parasitics set to the sign-off's corners, the front end fenced within 3.6 mm of the clock
-pin, and the revised core clock tree of clock-inverter trunks. The sign-off on its routed design
-(run signoff-2) passes 25 checks, DRC and LVS among them, and leaves antenna, slack, clocks and
-electrical open, each in `signoff/pending` with its figure. The ECO round, which repairs on
-extracted parasitics and routes the design again, improved hold and slew but moved the clock
-trunks and lost setup, so no repaired database went to sign-off. The picture shows run closure-1.
+The design is **not signed off**, and release 1.0 is not made. The best database is run
+closure-2: closure-1's routed design after two rounds of the reworked ECO stage, which repairs on
+extracted parasitics and routes again only the nets that it changed. Sign-off on it (run signoff-3)
+passes 25 checks, DRC, LVS and hold at every corner among them, and leaves four open, each in
+`signoff/pending` with its figure: setup −0.334 ns at ss on 6 endpoints, 416 slew and 12
+capacitance misses, 814 antenna nets, and three port registers more than 500 ps from the mean
+core_clk arrival. The clean-checkout release run did not get through: with the top level's
+assertion fix the netlist's placement overflowed global routing ten times over, and without it
+the tree stage stopped on a crash in the detailed placer (run record "Release attempt"). The
+picture shows run closure-2, with the routed core_clk tree drawn over the cells.
 
 ## RTL freeze
 
@@ -30,43 +33,49 @@ outline that 45% starting utilization gives for the frozen netlist is now fixed:
 | Utilization at the floorplan | 45.00% (cells after scan 601,482 um², SRAMs 2,276,308 um²) |
 
 A later RTL change needs a reason from a report, a review or a failing test, and names it. The one
-change since, to the SRAM model's assertion, leaves the netlist's cells unchanged (run record "RTL
-freeze").
+change since, to the SRAM model's assertion, leaves the netlist's cells unchanged. The same fix to
+the top level's write-after-read assertion lets the bench start from random values, but it changed
+the synthesized netlist by 27 cells, and that placement overflowed global routing ten times over;
+it is not in release 1.0, and the random-start run is an open miss (run record "RTL freeze").
 
 ## Targets and results
 
 Figures name the run that made them; the runs are in `runs/runs.rst` and their records beside it.
-Run closure-1 ran placement with the flow of commit 28a636d, the tree, routing and GDS with that of
-3612001, and its ECO round with that of 02a9218 (record closure-1); run signoff-2 is `signoff run`
-on its routed design. Figures that rest on the SRAM's typical-only Liberty view
-(paths through SRAM pins, power, IR drop) are estimates.
+Run closure-1 placed, built the tree and routed with the flow of commits 28a636d and 3612001;
+run closure-2 is the ECO stage of commit 07fddc5 on that routed design; run signoff-3 is `signoff
+run` on closure-2's final database and GDS, from a copy of the configuration that points at its
+folder (under that copy's name the pending rows do not apply, so its verdict reads SIGNOFF FAIL).
+Figures that rest on the SRAM's typical-only Liberty view (paths through SRAM pins, power, IR drop)
+are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | −1.876 ns, 100 endpoints (fails); the worst path's launch clock is 1.65 ns late through a detoured trunk | signoff-2 |
-| Hold at every corner | ≥ 0 | −0.860 ns at ss, −0.355 ns at ff (fails) | signoff-2 |
-| Flow against sign-off | within about 5% | slack equal at the 20 worst setup and hold endpoints; latency 5.0% above, the SDC's late derate | correlation on route-1 |
-| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.761 ns, 2.207 ns on the extracted final database (fails; 3.894 and 1.070 ns on the tree stage's estimates); mean arrival 3.372 ns at sign-off | clock tree check on closure-1, cts-4, signoff-2 |
-| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.927 ns, 0.174 ns worst | cts-4 |
-| Port registers from the mean arrival | ≤ 500 ps | 1.034 ns at ss, 3 of 90 over (fails) | signoff-2 |
-| Clock-pin slew at tt | ≤ 150 ps | 166 ps at 24 of 9,791 pins (fails) | signoff-2 |
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | −0.334 ns, 6 endpoints, TNS −1.50 ns (fails); shift mode +0.210 ns | signoff-3 |
+| Hold at every corner | ≥ 0 | +0.206 ns at ss, +0.032 ns at tt, +0.024 ns at ff; shift +0.206 ns at ss | signoff-3 |
+| Flow against sign-off | within about 5% | slack equal at the 20 worst setup and hold endpoints on route-1; on closure-2 the flow's −0.334 ns equals sign-off's | correlation on route-1, closure-2 |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.763 ns, 2.200 ns on closure-2's extracted final database (fails; 1.794 and 0.796 ns at ff); mean arrival 3.368 ns and skew 2.095 ns at sign-off | clock tree check on closure-2, signoff-3 |
+| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.932 ns, 0.183 ns worst | clock tree check on closure-2 |
+| Port registers from the mean arrival | ≤ 500 ps | 1.032 ns at ss, 3 of 90 over (fails) | signoff-3 |
+| Clock-pin slew at tt | ≤ 150 ps | 138 ps | signoff-3 |
 | Global routing | no overflow | 209 overflows at two channel mouths (fails) | closure-1 |
-| Detailed routing | no violation | 0 after 17 minutes, 4.23 m of wire, 549,447 vias | closure-1 |
-| Slew and capacitance | Liberty and SDC limits | 1,676 slew and 77 capacitance misses at ss (fails) | signoff-2 |
-| Antenna rules | no violation | 841 nets (fails) | signoff-2 |
-| DRC and LVS of the GDS | clean | clean | signoff-2 |
-| Scan shift through all 13 chains | every chain | 13 of 13 on the route-1 netlist; not run on closure-1 | scan-sim-final on route-1 |
+| Detailed routing | no violation | 0, 4.27 m of wire, 552,288 vias | closure-2 |
+| Slew and capacitance | Liberty and SDC limits | 416 slew and 12 capacitance misses at ss (fails) | signoff-3 |
+| Antenna rules | no violation | 814 nets (fails) | signoff-3 |
+| DRC and LVS of the GDS | clean | clean | signoff-3 |
+| Scan shift through all 13 chains | every chain | 13 of 13 chains, 9,791 flip-flops, on closure-2's final netlist | scan-sim-final on closure-2 |
+| Gray pointer buses between clocks | spread within 1 ns | 0.848 ns worst (lane0 write, ss) | check-gray-bus on closure-2 |
 | No control output unknown after reset | none | none; fails as it must when cfg or a lane reset is never applied | make four-state |
-| Trigger to first drive word | ≤ 9 cycles | 8 | signoff-2 bench |
-| Update span | ≤ 1,024 cycles | 1,024 | signoff-2 bench |
-| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | signoff-2 bench |
-| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | signoff-2 bench |
+| Bench from random start values | passes | fails 6 ns in on the frozen RTL's assertion (open, pending row random_start) | make random-start |
+| Trigger to first drive word | ≤ 9 cycles | 8 | signoff-3 bench |
+| Update span | ≤ 1,024 cycles | 1,024 | signoff-3 bench |
+| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | signoff-3 bench |
+| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | signoff-3 bench |
 | Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | 189 against 6,619 phase LSBs in the reference model with the recommended settings | learning |
-| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | signoff-2 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` | signoff-2, mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | signoff-3 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` | signoff-3, mutants |
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | closure-1 |
-| Final utilization | reported | 47.22% (67,677 cells of 743,601 um² and the SRAMs) | closure-1 |
-| Power and IR drop | drop ≤ 3% | 171.8 mW (estimate), 0.59% | signoff-2 |
+| Final utilization | reported | 47.55% (67,868 cells of 751,210 um² and the SRAMs) | signoff-3 |
+| Power and IR drop | drop ≤ 3% | 172.3 mW (estimate), 0.59% | signoff-3 |
 | CI time | 20 minutes | 7 minutes 21 seconds on a clean clone of df4dc5a | CI |
 
 ## Layout of the repository
@@ -110,9 +119,9 @@ it. A clean clone of commit df4dc5a passed it in 7 minutes 21 seconds at 6 threa
 |---|---|
 | `make place` | synthesis, floorplan, grid, taps, scan swap, global placement, chain stitching, placement repair |
 | `make cts` | clock trees and repair (`flow/cts.tcl`) |
-| `make global_route` | global routing, design repair on its parasitics, routing again, timing repair and antenna jumpers |
-| `make detail_route` | detailed routing on met1 to met4, then antenna diodes in up to two rounds (`flow/antenna.tcl`) |
-| `make eco` | two ECO rounds on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`), then the routed timing report (`flow/correlate.tcl`) |
+| `make global_route` | global routing with 20 extra iterations against overflow, then antenna jumpers on the guides (repair waits for the ECO round's extracted parasitics) |
+| `make detail_route` | detailed routing on met1 to met4 (`flow/detail_route.tcl`; `flow/antenna.tcl` runs no diode round in the release flow) |
+| `make eco` | two ECO rounds on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only, and incremental routing of the nets that changed and of those that still miss their slew limit; then the routed timing report (`flow/correlate.tcl`) |
 | `make finish gds` | filler, the final database, DEF and netlist, then the GDS |
 | `make signoff` | every stage to GDS, `signoff run signoff/marlin_sle.toml` in func and shift at every corner, then the own checks |
 | `make handoff` | the hand-off views from the final database and their check (doc/integration.rst, "Hand-off views") |
@@ -121,9 +130,12 @@ The own checks in `make signoff` are the scan shift simulation of the final netl
 (`tests/scan_shift.py`), a four-state Icarus simulation in which no control output is unknown
 after each reset (`tests/four_state.py`), the clock tree check in both modes
 (`flow/clock_tree_check.tcl`), the Gray bus check (`flow/gray_bus_check.tcl`) with its failing
-case, and the final utilization figure. Each own check was seen to fail on a bad input: a swapped
-chain pair, a reset never applied, limits cut to a tenth, limits cut to a hundredth. A miss whose
-row is in `signoff/pending` is reported as open; any other miss fails the target.
+case, the final utilization figure, and the bench from random start values (`make random-start`).
+Each own check was seen to fail on a bad input: a swapped chain pair, a reset never applied,
+limits cut to a tenth, limits cut to a hundredth. The random-start run was seen to fail only on
+the RTL before its assertion fix, and keeps no failing case of its own. A miss whose row is in
+`signoff/pending` is reported as open; any other miss fails the target. `make signoff
+SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`.
 
 Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 `build/marlin_sle`) is where the stages write; the sign-off configuration reads that folder.
@@ -133,21 +145,27 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 `signoff/pending` lists every check that the last sign-off run left open, each with its figure and
 run. In short:
 
-- ECO round: repair on extracted parasitics reached setup −0.050 ns and hold +0.202 and +0.021 ns,
-  but routing the whole design again also rerouted the clock trunks, and the result read setup
-  −2.908 ns, hold −0.140 and −0.239 ns, 652 slew misses (run closure-1). The round must keep the
-  clock nets in place while it routes the data nets again. Its first version stopped on DRT-0206
-  because repair resized locked cells (431 overlaps); it now legalizes with every cell free.
-- Core clock tree: the trunk stages, 1.5 mm apart along the channels, were routed round the SRAMs
-  on met3 and met4, and one stage drives 936 fF; that skews the worst setup path by 1.65 ns. The
-  early tail is the SRAM capture flip-flops. No port register is placed at the mean arrival yet.
-- Global routing ends with 209 overflows at the front end's north-east corner and the c1 to c2
-  gap; detailed routing clears them. Design and timing repair on global-route parasitics do not
-  end while overflow is left, so they run in the ECO round.
-- Antennas: 841 nets on the routed design. Diodes stop inside repair_antennas' own legalization
-  (DPL-0036), so the flow inserts none yet (`antenna_diodes` 0).
-- `make signoff` was not run from a clean checkout; run closure-1 ran stage by stage, each stage
-  at the commit named in its record.
+- Release 1.0 is not made. The clean-checkout `make signoff` of commit 616e7e5 stopped in the tree
+  stage on a segmentation fault inside `detailed_placement`: a padded conb_1 seven sites from a
+  row's start, next to hold buffers that repair put outside the core at the lane pins, crashes its
+  padding check. Legalization now keeps padded cells 20 sites off the row ends (`legalize` in
+  `flow/settings.tcl`), which cured it on that placement, but no full run has been made with it. An
+  earlier attempt with the top level's assertion fix placed so that global routing overflowed at
+  2,414 places, and was stopped in detailed routing. Run closure-2, the best database, was built
+  stage by stage.
+- Global routing: the front gap and the north mouth of the c1 to c2 gap overflow on every
+  placement so far (209 on closure-1, 909 with routability-driven placement, 2,414 with 27 more
+  cells). The fence holds the front end at 62%. The slew misses that are left, most of the setup
+  that each ECO round gives back, and the trunk detours all come from these two places.
+- Core clock tree: the trunks are routed round the SRAMs on met3 and met4 (4.763 ns insertion and
+  2.200 ns skew at ss on closure-2), and stages at the bends do not help, because the router takes
+  the gap crossings round as well (record tree-5). Three port registers sit more than 500 ps from
+  the mean; giving them leaves of their own from mids up to 600 um away made them later.
+- Antennas: 814 nets, side-area ratios on long met3 and met4 runs. Diodes now legalize with the
+  fence released after routing, but 3,736 of them left detailed routing at 1,237 violations, so
+  the release flow inserts none.
+- The random-start bench run fails on the frozen RTL's assertion; the fix is recorded and waits for
+  routing margin.
 
 Known weaknesses, found by the bench and by reading the design:
 
@@ -161,9 +179,9 @@ Known weaknesses, found by the bench and by reading the design:
   by reading, not proved.
 - The four-state reset check now fails when a lane reset is never applied (`make four-state` runs
   that case). It still checks only that no control output is unknown, not the values.
-- The bench runs from zeros and the mutants from all ones. A run from random start values stops 6
-  ns in on the correction-order assertion in `marlin_sle.sv`, which, like the SRAM model's
-  assertion before it was fixed, is armed before reset has acted. The test plan lists this.
+- The bench runs from zeros and the mutants from all ones. `make random-start` runs it from random
+  start values and stops 6 ns in on the correction-order assertion in `marlin_sle.sv`, which, like
+  the SRAM model's assertion before it was fixed, is armed before reset has acted.
 - The bench cases' update settings (a smoothing filter) do not make the learning loop converge,
   because the error points are phase while the drive sets the phase step. With the specification's
   recommended settings (a backward-difference filter, γ and α from the tuning slope), the reference
