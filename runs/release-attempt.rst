@@ -50,7 +50,10 @@ them, at x 5 to 10 um). Moving those buffers into the core did not help; keeping
 (``flow/settings.tcl``), which moves padded cells off the row ends first. That was verified on the
 saved database and then on the whole tree stage of this placement, which ran through (168 hold
 buffers, then setup +0.041 ns and hold +0.333 and +0.050 ns at ss and ff on placement estimates),
-but not yet in a full run.
+but not yet in a full run. Global routing of that tree, from the same session's scripts, ended
+with 143 overflows (setup −2.997 ns, hold −0.186 and −0.147 ns at ss and ff on global-route
+parasitics), fewer than closure-1's 209, so the next release attempt starts from a placement that
+routes.
 
 Run closure-2 therefore stands as the best database. Its sign-off (run signoff-3, from a copy of
 the configuration that points at its folder) is the source of the README's figures, and
