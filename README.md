@@ -12,8 +12,8 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 The design is **not signed off**, and release 1.0 is not made. The best database is run
 closure-2: closure-1's routed design after two rounds of the reworked ECO stage, which repairs on
 extracted parasitics and routes again only the nets that it changed. Sign-off on it (run signoff-3)
-passes 25 checks, DRC, LVS and hold at every corner among them, and leaves four open, each in
-`signoff/pending` with its figure: setup −0.334 ns at ss on 6 endpoints, 416 slew and 12
+passes 25 checks, DRC and LVS among them, meets hold at every corner, and leaves four checks open,
+each in `signoff/pending` with its figure: setup −0.334 ns at ss on 6 endpoints, 416 slew and 12
 capacitance misses, 814 antenna nets, and three port registers more than 500 ps from the mean
 core_clk arrival. The clean-checkout release run did not get through: with the top level's
 assertion fix the netlist's placement overflowed global routing ten times over, and without it
