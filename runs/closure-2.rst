@@ -22,9 +22,11 @@ Two faults had to be cleared on the way:
   locked cell, and diodes placed beside locked padded cells failed ``check_placement`` (DPL-0011,
   14 cells).
 
-With these, the round's repair (commit 7907d5e) touched 2,559 nets, and detailed routing of them
-went from 15,518 violations after the first pass to 0 in about 8 minutes. The clock trunks kept their
-wires. Antenna misses went from 841 to 814 nets, with no diode.
+With these, the first round of the release flow's ECO (commit 07fddc5, run ``eco4`` below)
+touched 2,531 nets in repair and sent 260 more with slew misses to new guides, and detailed routing
+went from 14,905 violations after its first pass to 0. The trunk nets were not among the touched
+nets, so they kept their guides; whether detailed routing moved their wires locally was not
+checked. Antenna misses went from 841 to 820 nets, with no diode.
 
 Diodes
 ------
