@@ -152,8 +152,17 @@ between placements of nearly the same design, all with the same global-route sta
 The fence holds the front end at 62% (global placement raises the target density to 0.62 there:
 GPL-0302, "Target density 0.5500 is too low for the available free area"), against 55% elsewhere,
 and its north-east corner meets the 30 um front gap where the front end's nets leave for the SRAMs
-and the update. Routability-driven placement made it worse, so the cure is room: a lower fence
-density (a longer reach) or a wider front gap, judged at global routing before the next release.
+and the update. Routability-driven placement made it worse.
+
+A taller fence was tried next (run fence-2, a clean clone of commit 3dfc921 with ``core_reach`` 3,800
+um in place of 3,600, to global routing only). The fence then reached y 1,060.8 um instead of
+859.5 um and held the front end at the plain 0.55 target, but global routing ended with 11,934
+overflows (usage 27.0% against 23.5%), most of them along row R2's lower edge and at both gap
+mouths (x 1,000 to 1,800 um, y 800 to 1,200 um), and setup on global-route parasitics fell to
+−6.403 ns. The taller fence pushes the front end's north part up beside u_err0, so that more of
+its nets cross channel B and the gaps. The cure must widen the passages rather than spread the
+front end: a wider front gap or c1 to c2 gap, or fewer nets across them, judged at global routing
+before the next release.
 
 Sign-off on the result (run signoff-3)
 --------------------------------------

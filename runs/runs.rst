@@ -189,3 +189,13 @@ parasitics. Each run has a record in this folder.
      -
      -
      - release-attempt
+   * - place-2, fence-2
+     - closure-1's netlist with routability-driven placement (place-2); 3dfc921 with core_reach 3,800 um (fence-2)
+     - global routing (stopped there)
+     - −2.228 (place-2), −6.403 (fence-2)
+     - −126.6, −453.4
+     - −0.601 and −0.348 (place-2), −1.522 and −0.719 (fence-2)
+     - 909, 11,934
+     - not run
+     - not read
+     - closure-2

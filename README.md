@@ -155,7 +155,8 @@ run. In short:
   stage by stage.
 - Global routing: the front gap and the north mouth of the c1 to c2 gap overflow on every
   placement so far (209 on closure-1, 909 with routability-driven placement, 2,414 with 27 more
-  cells). The fence holds the front end at 62%. The slew misses that are left, most of the setup
+  cells, 11,934 with the fence 200 um taller). The fence holds the front end at 62%, but spreading
+  it made things worse, so the passages themselves need room. The slew misses that are left, most of the setup
   that each ECO round gives back, and the trunk detours all come from these two places.
 - Core clock tree: the trunks are routed round the SRAMs on met3 and met4 (4.763 ns insertion and
   2.200 ns skew at ss on closure-2), and stages at the bends do not help, because the router takes
