@@ -159,8 +159,9 @@ um in place of 3,600, to global routing only). The fence then reached y 1,060.8 
 859.5 um and held the front end at the plain 0.55 target, but global routing ended with 11,934
 overflows (usage 27.0% against 23.5%), most of them along row R2's lower edge and at both gap
 mouths (x 1,000 to 1,800 um, y 800 to 1,200 um), and setup on global-route parasitics fell to
-−6.403 ns. The taller fence pushes the front end's north part up beside u_err0, so that more of
-its nets cross channel B and the gaps. The cure must widen the passages rather than spread the
+−6.403 ns. We read it as the taller fence pushing the front end's north part up beside u_err0,
+so that more of its nets cross channel B and the gaps; the congestion map was not examined
+further. The cure must widen the passages rather than spread the
 front end: a wider front gap or c1 to c2 gap, or fewer nets across them, judged at global routing
 before the next release.
 
