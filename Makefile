@@ -256,7 +256,7 @@ $(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl flow/reroute.t
 
 # Two ECO rounds, each on parasitics extracted in a session of its own, then the routed timing
 # report on the result
-ECO_DEPS := flow/eco.tcl flow/extract.tcl flow/reroute.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
+ECO_DEPS := flow/eco.tcl flow/diodes.tcl flow/extract.tcl flow/reroute.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
 $(BUILD)/12_eco_1.odb: $(BUILD)/11_route.odb $(ECO_DEPS)
 	$(call run_stage,12_extract_0,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_0 $(RUN_OPENROAD) flow/extract.tcl)
 	$(call run_stage,12_eco_0,env ECO_ROUND=0 ECO_DB=$< ECO_SPEF=$(BUILD)/12_eco_0 ECO_OUT=$@ $(RUN_OPENROAD) flow/eco.tcl)

@@ -683,10 +683,14 @@ The SRAMs take 8 x 284,538 um² = 2.276 mm².
 
 These coordinates are the plan for the first floorplan. The outline is fixed since the RTL freeze:
 the die is 3,149.16 x 2,102.56 um and the core runs from (10.12, 10.88) to (3,139.04, 2,091.68)
-um. The SRAM rows sit where the table gives, and the front end is fenced on the core's south edge,
-from x 30 to 918 um and up to y 860 um, with the lanes entering on the west edge at y 250 to 700.
-The fence is as tall as a reach of 3.6 mm from the core clock pin allows. At 3.5 mm it held the
-front end at 59% of its area, above the placement density, and at 3.6 mm it holds it at 52%.
+um. The SRAM rows sit where the table gives, and the front end (the lane buffers, deskew,
+demodulator and CORDIC) is fenced on the core's south edge, from x 30 to 888 um and up to y 860 um,
+with the lanes entering on the west edge at y 250 to 700. The fence is as tall as a reach of 3.6 mm
+from the core clock pin allows, and ends 60 um west of the first SRAM column, so that the nets into
+channel B and up the column's west side have room. The unwrap unit stays out of the fence, between
+it and the update. The fence then holds 55.8% of its area in cells, against 61.3% with the unwrap
+inside and the gap at 30 um, where global routing overflowed in the gap on every placement (run
+gap-1).
 
 The core clock enters beside the keep-out and its tree must reach every sink within 3.5 ns at ss.
 Clkbuf_16s in parallel take the port's net, and each drives the first stage of up to four

@@ -45,12 +45,13 @@ set route_iterations 20
 # after detailed routing runs no round in the release flow.
 set antenna_rounds 0
 set antenna_margin 10
-# Diodes in each ECO round, in up to eco_antenna_passes passes of repair and routing. repair_antennas
-# legalizes its diodes itself, and with the front end's fence in place three of them found no site
-# (DPL-0036, run route-1), so the ECO round removes the fence first. The diodes then legalize, but
-# on closure-1 a pass put 3,736 of them on 842 nets, and detailed routing still had 1,237
-# violations (met1 shorts) after eight iterations, so the release flow inserts none yet.
-set antenna_diodes 0
+# Diodes in each ECO round, in up to eco_antenna_passes passes of diodes and routing. repair_antennas
+# sizes its diodes to the ratio: on closure-1 a pass put 3,736 of them on 842 nets, and detailed
+# routing still had 1,237 violations (met1 shorts) after eight iterations. The round now puts one
+# diode at each pin that the check names (flow/diodes.tcl): on closure-2's routed design that was
+# 945 diodes, detailed routing ended clean, and the check fell from 814 nets to 178 (run
+# antenna-1). The pins left are on long nets that one diode cannot cure.
+set antenna_diodes 1
 set eco_antenna_passes 1
 
 # Filler cells, widest first

@@ -22,6 +22,7 @@ pad_masters
 source flow/front_end.tcl
 source flow/reroute.tcl
 source flow/clock_eco.tcl
+source flow/diodes.tcl
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef }
 
 proc summary {label} {
@@ -79,21 +80,23 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 
-    # Diodes on the nets that still break the antenna rules, then those nets routed again
+    # Diodes on the nets that still break the antenna rules, one at each pin that the check names
+    # (flow/diodes.tcl), then those nets get new guides and are routed again
     for {set pass 0} {$pass < $eco_antenna_passes} {incr pass} {
         set violations [check_antennas -report_file ${prefix}_antenna_$pass.rpt]
         puts "ECO round $round, antenna pass $pass: $violations nets"
         if {$violations == 0 || !$antenna_diodes} break
+        global_route -start_incremental
         set before [net_signatures]
         set masters [inst_masters]
+        lassign [place_diodes ${prefix}_antenna_$pass.rpt $antenna_margin ANTENNA_ECO_${round}_$pass] placed uncured
+        puts "ECO round $round, antenna pass $pass: $placed diodes, [llength $uncured] pins that one diode does not cure"
         set locked [lock_unchanged $masters]
-        repair_antennas -diode_only -iterations 1 -ratio_margin $antenna_margin -allow_congestion
-        # repair_antennas legalizes its diodes without the padding, and 14 of them landed beside
-        # padded cells (DPL-0011 in check_placement, closure-1)
         legalize -max_displacement $eco_displacement
         unlock $locked
         check_placement -verbose
         puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
+        global_route -end_incremental -allow_congestion
         detailed_route -output_drc ${prefix}_drc_antenna_$pass.rpt -verbose 1
     }
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"

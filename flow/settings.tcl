@@ -59,12 +59,15 @@ set pll_keepout 350.0
 
 # SRAM array
 # Columns c1..c3 are counted from the east: a strip of rows for port 1's right-edge pins, then
-# 40 um between c3 and c2 and 60 um between c2 and c1. The front end sits 30 um west of c1.
+# 40 um between c3 and c2 and 60 um between c2 and c1. The front end's fence ends 60 um west of c1:
+# with 30 um, global routing overflowed in that gap and at channel B's mouth beside it on every
+# placement (209 on closure-1, 143 at the release attempt), and with 60 um and u_unwrap out of the
+# fence it ended at 88, spread over the die (run gap-1).
 # Row R3 is flush with the south edge of the core, the north band above R1 is 140 um tall, and
 # what is left between R3 and R1 is shared by channel B and channel A in the plan's 319:300.
 set east_strip 41.0
 set column_gaps {c2 40.0 c1 60.0}
-set front_gap 30.0
+set front_gap 60.0
 set north_band 140.0
 set channel_share {B 319.0 A 300.0}
 set macro_table {
@@ -82,13 +85,17 @@ set row_min_width 20.0
 
 # Front-end fence and core reach
 # Every core-clocked cell must lie within core_reach um (Manhattan) of the core clock pin, which
-# keeps the tree's insertion under its cap. At 3,500 um the fence held the front end at 59%, over
-# the placement density, so the reach is 3,600 um, where the fence holds it at 52%. The front end is fenced from front_fence_west um inside
-# the core's west edge to its east side, on the core's south edge, and as tall as that reach allows.
+# keeps the tree's insertion under its cap. The reach is 3,600 um. The front end is fenced from
+# front_fence_west um inside the core's west edge to its east side, on the core's south edge, and as
+# tall as that reach allows. u_unwrap, whose outputs go to the update in the channels, stays out of
+# the fence: with it, the fence held 61.3% of its area in cells against the placer's 0.55 target
+# (GPL-0302, closure-1), and without it 55.8% (run gap-1). A taller fence spread the front end and
+# overflowed global routing (run fence-2); u_unwrap out of the fence with the 30 um gap put its
+# cells in the gap (3,898 overflows, run unwrap-1).
 # No placement blockage holds other logic within the reach: global placement counts every blockage
 # in the core as fixed area inside the fence, which then never converged. The clock tree check
 # reads the result.
-set front_units {u_lane0_fifo u_lane1_fifo u_lane2_fifo u_lane3_fifo u_deskew u_demod u_cordic u_unwrap}
+set front_units {u_lane0_fifo u_lane1_fifo u_lane2_fifo u_lane3_fifo u_deskew u_demod u_cordic}
 set front_fence_west 20.0
 set core_reach 3600.0
 
