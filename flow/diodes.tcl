@@ -1,18 +1,13 @@
-# Antenna diodes on a routed database, one for each gate pin that a check_antennas report names.
-#
-# The rule that fails (sky130's side-area ratio on met1 to met4) allows 400 where the metal has no
-# diffusion on it, and about 2,600 and more once it has: the PWL of ANTENNADIFFSIDEAREARATIO starts
-# at 2,609 for 0.0225 um2 and adds about 400 for each further um2. So one diode_2 (0.4347 um2 of
-# diffusion) beside the gate cures every pin up to about 2,770, and each further diode adds only
-# about 174. repair_antennas sizes its diodes to the ratio, which on closure-1 put 3,736 of them on
-# 842 nets, in clusters round the few pins at ten to twenty times the limit, and detailed routing
-# then ended at 1,237 violations. Here each pin gets one diode at its own place, and a pin that one
-# diode does not cure is reported and left to the next round's figures.
+# Antenna diodes on a routed database, one at each pin that check_antennas names
+
+# One diode_2 lifts the side-area limit from 400 to about 2,770, and each further one adds only about
+# 174, so repair_antennas, which sizes its diodes to the ratio, built clusters that detailed routing
+# could not clear (3,736 diodes, 1,237 violations on closure-1). A pin that one diode does not cure
+# is reported instead.
 set diode_master sky130_fd_sc_hd__diode_2
 set diode_cure 2770.0
 
-# Violations in a check_antennas report: a dict from "inst/pin" to {net layer ratio required}, the
-# worst violation of each pin. Fails on a line of a Pin or Net block that it does not read.
+# Worst violation of each pin in a check_antennas report, as "inst/pin" -> {net layer ratio required}
 proc read_antenna_report {path} {
     set file [open $path]
     set result {}
@@ -52,9 +47,8 @@ proc find_report_inst {name} {
     return $inst
 }
 
-# Places one diode, named prefix_N, at each violating gate pin of the report, connected to the pin's net, at the
-# pin's place (legalization moves it to the nearest free site). Returns {placed uncured}: the diodes
-# placed, and the pins whose ratio one diode does not cure at the margin in percent.
+# Diodes go at the pin's own place, and legalization moves them to the nearest free site. Returns
+# the count placed and the pins that one diode does not cure at the margin (in percent).
 proc place_diodes {report margin prefix} {
     global diode_master diode_cure
     set block [ord::get_db_block]
