@@ -6,6 +6,7 @@ source flow/back_end.tcl
 set_thread_count $::env(THREADS)
 set round $::env(ECO_ROUND)
 set prefix $build/12_eco_$round
+set stage_log $build/12_eco_$round.log
 
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
@@ -78,7 +79,7 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     puts "ECO round $round: [destroy_touched $before] nets touched by repair"
     puts "ECO round $round: [reroute_slow_nets ${prefix}_electrical.rpt] nets with slew misses routed again"
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+    route_again ${prefix}_drc.rpt $stage_log
 
     # Diodes on the nets that still break the antenna rules, one at each pin that the check names
     # (flow/diodes.tcl), then those nets get new guides and are routed again
@@ -97,7 +98,7 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
         check_placement -verbose
         puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
         global_route -end_incremental -allow_congestion
-        detailed_route -output_drc ${prefix}_drc_antenna_$pass.rpt -verbose 1
+        route_again ${prefix}_drc_antenna_$pass.rpt $stage_log
     }
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 }

@@ -96,3 +96,35 @@ proc reroute_slow_nets {report} {
     }
     return [dict size $nets]
 }
+
+# Detailed routing of an ECO, again after each DRT-1231. That error names an unchanged cell beside a
+# new one whose pin has lost its access point (u_regs/couple[5] RESET_B in the release run's first
+# round). The cell's nets then lose their wires, so that the router takes its pins up afresh.
+proc route_again {drc_report stage_log} {
+    set block [ord::get_db_block]
+    set done {}
+    for {set attempt 0} {$attempt < 12} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
+        if {![string match *DRT-1231* $message]} { error $message }
+        set file [open $stage_log]
+        set pin ""
+        foreach line [split [read $file] \n] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $file
+        if {$pin eq ""} { error "detailed routing stopped on DRT-1231, and $stage_log names no pin" }
+        if {$pin in $done} { error "DRT-1231 again on $pin after its nets were routed afresh" }
+        lappend done $pin
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { error "DRT-1231 names $pin, which is not in the design" }
+        set nets {}
+        foreach other [[$iterm getInst] getITerms] {
+            set net [$other getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            lappend nets [$net getName]
+        }
+        puts "detailed routing stopped on DRT-1231 at $pin; nets routed afresh: $nets"
+    }
+    error "detailed routing stopped on DRT-1231 at 12 pins"
+}
