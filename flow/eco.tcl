@@ -7,6 +7,8 @@ set_thread_count $::env(THREADS)
 set round $::env(ECO_ROUND)
 set prefix $build/12_eco_$round
 set stage_log $build/12_eco_$round.log
+set no_access ${prefix}_no_access.txt
+set free_cells [expr {[info exists ::env(ECO_NO_ACCESS)] ? $::env(ECO_NO_ACCESS) : ""}]
 
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
@@ -69,6 +71,7 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
     set locked [lock_unchanged $masters]
+    puts "ECO round $round: [free_no_access $free_cells] cells freed after DRT-1231, [pad_moving] cells padded"
     legalize -max_displacement $eco_displacement
     unlock $locked
     check_placement -verbose
@@ -79,7 +82,7 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     puts "ECO round $round: [destroy_touched $before] nets touched by repair"
     puts "ECO round $round: [reroute_slow_nets ${prefix}_electrical.rpt] nets with slew misses routed again"
     global_route -end_incremental -allow_congestion
-    route_again ${prefix}_drc.rpt $stage_log
+    route_eco ${prefix}_drc.rpt $stage_log $no_access
 
     # Diodes on the nets that still break the antenna rules, one at each pin that the check names
     # (flow/diodes.tcl), then those nets get new guides and are routed again
@@ -93,12 +96,13 @@ if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
         lassign [place_diodes ${prefix}_antenna_$pass.rpt $antenna_margin ANTENNA_ECO_${round}_$pass] placed uncured
         puts "ECO round $round, antenna pass $pass: $placed diodes, [llength $uncured] pins that one diode does not cure"
         set locked [lock_unchanged $masters]
+        pad_moving
         legalize -max_displacement $eco_displacement
         unlock $locked
         check_placement -verbose
         puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
         global_route -end_incremental -allow_congestion
-        route_again ${prefix}_drc_antenna_$pass.rpt $stage_log
+        route_eco ${prefix}_drc_antenna_$pass.rpt $stage_log $no_access
     }
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 }

@@ -97,34 +97,60 @@ proc reroute_slow_nets {report} {
     return [dict size $nets]
 }
 
-# Detailed routing of an ECO, again after each DRT-1231. That error names an unchanged cell beside a
-# new one whose pin has lost its access point (u_regs/couple[5] RESET_B in the release run's first
-# round). The cell's nets then lose their wires, so that the router takes its pins up afresh.
-proc route_again {drc_report stage_log} {
-    set block [ord::get_db_block]
-    set done {}
-    for {set attempt 0} {$attempt < 12} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
-        if {![string match *DRT-1231* $message]} { error $message }
-        set file [open $stage_log]
-        set pin ""
-        foreach line [split [read $file] \n] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-        }
-        close $file
-        if {$pin eq ""} { error "detailed routing stopped on DRT-1231, and $stage_log names no pin" }
-        if {$pin in $done} { error "DRT-1231 again on $pin after its nets were routed afresh" }
-        lappend done $pin
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} { error "DRT-1231 names $pin, which is not in the design" }
-        set nets {}
-        foreach other [[$iterm getInst] getITerms] {
-            set net [$other getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            lappend nets [$net getName]
-        }
-        puts "detailed routing stopped on DRT-1231 at $pin; nets routed afresh: $nets"
+# New and resized cells are legalized a site clear of their neighbours. A new cell that abutted an
+# unchanged one took the access point of its pin (DRT-1231 at u_regs/couple[5] RESET_B in the first
+# ECO round of the release candidate at 9cded6f).
+proc pad_moving {} {
+    global padded_masters
+    set padded [dict keys $padded_masters]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in $padded} continue
+        dpl::set_padding_inst $inst 1 1
+        incr count
     }
-    error "detailed routing stopped on DRT-1231 at 12 pins"
+    return $count
+}
+
+# Detailed routing of an ECO. After a DRT-1231 the router cannot be run again in the same session
+# (a second run kept the first one's violations through all its iterations), so the named cell is
+# written to no_access and the stage stops; the Makefile runs the round again, and the cells listed
+# there move with the new ones and have their nets routed afresh.
+proc route_eco {drc_report stage_log no_access} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
+    if {![string match *DRT-1231* $message]} { error $message }
+    set file [open $stage_log]
+    set pin ""
+    foreach line [split [read $file] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $file
+    if {$pin eq ""} { error "detailed routing stopped on DRT-1231, and $stage_log names no pin" }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} { error "DRT-1231 names $pin, which is not in the design" }
+    set file [open $no_access a]
+    puts $file [[$iterm getInst] getName]
+    close $file
+    error "detailed routing stopped on DRT-1231 at $pin"
+}
+
+# Cells named by an earlier DRT-1231: free to move a site clear of their neighbours, and their nets'
+# wires destroyed
+proc free_no_access {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "no cell $name to free" }
+        $inst setPlacementStatus PLACED
+        dpl::set_padding_inst $inst 1 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            # Reconnecting marks the net for incremental global routing
+            $iterm disconnect
+            $iterm connect $net
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    return [llength $names]
 }
