@@ -8,7 +8,10 @@ set round $::env(ECO_ROUND)
 set prefix $build/12_eco_$round
 set stage_log $build/12_eco_$round.log
 set no_access ${prefix}_no_access.txt
-set free_cells [expr {[info exists ::env(ECO_NO_ACCESS)] ? $::env(ECO_NO_ACCESS) : ""}]
+set free_cells {}
+if {[info exists ::env(ECO_NO_ACCESS)]} {
+    foreach name [split $::env(ECO_NO_ACCESS)] { if {$name ne ""} { lappend free_cells $name } }
+}
 
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1

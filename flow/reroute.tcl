@@ -134,13 +134,18 @@ proc route_eco {drc_report stage_log no_access} {
     error "detailed routing stopped on DRT-1231 at $pin"
 }
 
-# Cells named by an earlier DRT-1231: free to move a site clear of their neighbours, and their nets'
-# wires destroyed
+# Cells named by an earlier DRT-1231 move to the next row, where legalization places them a site
+# clear of their neighbours, and their nets are routed afresh
 proc free_no_access {names} {
     set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach name $names {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error "no cell $name to free" }
+        lassign [$inst getLocation] x y
+        set core [$block getCoreArea]
+        set step [expr {$y + 2 * $row_height <= [$core yMax] ? $row_height : -$row_height}]
+        $inst setLocation $x [expr {$y + $step}]
         $inst setPlacementStatus PLACED
         dpl::set_padding_inst $inst 1 1
         foreach iterm [$inst getITerms] {
