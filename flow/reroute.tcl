@@ -142,11 +142,11 @@ proc free_no_access {names} {
     foreach name $names {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error "no cell $name to free" }
+        $inst setPlacementStatus PLACED
         lassign [$inst getLocation] x y
         set core [$block getCoreArea]
         set step [expr {$y + 2 * $row_height <= [$core yMax] ? $row_height : -$row_height}]
         $inst setLocation $x [expr {$y + $step}]
-        $inst setPlacementStatus PLACED
         dpl::set_padding_inst $inst 1 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
