@@ -199,3 +199,63 @@ parasitics. Each run has a record in this folder.
      - not run
      - not read
      - closure-2
+   * - unwrap-1
+     - 9cded6f with u_unwrap out of the fence
+     - global routing (stopped there)
+     - −2.258
+     - −34.1
+     - −0.212 (ss), −0.150 (ff)
+     - 3,898
+     - not run
+     - not read
+     - gap-1
+   * - gap-1
+     - 9cded6f with u_unwrap out of the fence and a 60 um front gap
+     - global routing (stopped there)
+     - −1.911
+     - −523.0
+     - −0.475 (ss), −0.274 (ff)
+     - 88
+     - not run
+     - not read
+     - gap-1
+   * - antenna-1
+     - closure-2's database, one diode a pin
+     - antenna pass of the ECO stage
+     - not analysed
+     -
+     -
+     -
+     - 0
+     - 945 diodes added
+     - antenna-1
+   * - antenna-2
+     - antenna-1's database, a buf_8 at each remaining pin
+     - antenna pass (not routable in the session: 1,577 violations kept from an aborted run)
+     - not analysed
+     -
+     -
+     -
+     - 1,577
+     - 192 buf_8 added
+     - antenna-2
+   * - rc-1
+     - 9cded6f, clean clone
+     - first ECO round (stopped on DRT-1231)
+     - −2.997 (global routing)
+     - −166.3
+     - −0.186 (ss), −0.147 (ff) (global routing)
+     - 143
+     - 0 (detailed routing)
+     - not read
+     - rc-2
+   * - rc-2
+     - 32894af to d7c2163, clean clone moved twice (see its record)
+     - sign-off
+     - −7.418
+     - −76.61
+     - +0.212 (ss), +0.017 (ff) (flow)
+     - 109
+     - see record
+     - not read
+     - rc-2

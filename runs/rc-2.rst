@@ -1,0 +1,116 @@
+Release candidates rc-1 and rc-2
+================================
+
+Two clean-clone `make signoff` runs were started this session to make release 1.0, both at 8
+threads with an empty build folder. Neither is the release.
+
+rc-1, commit 9cded6f
+--------------------
+
+rc-1 rebuilt the release attempt's placement exactly (143 global-route overflows, −2.997 ns at ss
+after global routing), and detailed routing ended clean. Its first ECO round then stopped in
+detailed routing, about two minutes in::
+
+    [ERROR DRT-1231] Pin u_regs/couple\[5\]$_DFFE_PN0P_/RESET_B does not have access point
+    Error: eco.tcl, 100 DRT-1231
+
+Closure-2's rounds had never met it. We tried three cures on rc-1's routed database, from scratch
+copies of the flow at 4 threads:
+
+- A second detailed_route in the same session, after destroying the wires of the cell's nets. It
+  ran its 64 iterations at 7,496 violations, which is exactly the count at which the first run had
+  stopped, so the router keeps the aborted run's state. The same happened in run antenna-2.
+- New and resized cells legalized a site clear of their neighbours. The round stopped on the same
+  pin, so the access point is not taken by an abutting cell.
+- The round run again in a new session, with the named cell moved one row and its nets routed
+  afresh (the flow's ``free_no_access``). Detailed routing got past the pin and fell from 16,688 to
+  2,469 violations in its first two iterations. It was stopped there to free the cores for rc-2's
+  sign-off, so it is not known whether it ends clean.
+
+The ECO stage now does all of this: padding for the moving cells, and a round that stops on
+DRT-1231 runs again, up to three times, with the cells named so far freed (``eco_round`` in the
+Makefile). Only the first path of this was exercised in a full run.
+
+rc-2, commits 32894af to d7c2163
+--------------------------------
+
+rc-2 has gap-1's floorplan (the front gap at 60 um and u_unwrap out of the fence) and one diode a
+pin in each ECO round (run antenna-1). It is not a single-commit run. It started from a clean clone
+of 32894af. Before detailed routing, the clone was moved to 1e10557, whose ECO rounds retried
+DRT-1231 in the same session (round 0 ran with this code and met no DRT-1231). Before round 1, the
+clone was moved to d7c2163, which pads the moving cells and runs a stopped round again. No stage
+that had already run reads a changed file. A rebuild at any one commit would differ from rc-2 in
+round 0.
+
+The run's make was also held twice (SIGSTOP) while the ECO code was changed, and a `make
+route-picture` started from the main checkout with rc-2's build folder rebuilt 11_antenna and
+12_extract_0 and ran 15 minutes of a round-0 rerun during rc-2's sign-off, before it was stopped.
+That overwrote 12_eco_0.log, so round 0's lines below were read before that. The databases that
+sign-off read (final.odb and final.gds) were not touched, and the timestamps were set back so that
+no later target rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Global routing
+     - 109 overflows, usage 23.15%; setup −2.028 ns, TNS −590.5 ns at ss
+   * - Detailed routing
+     - 0 violations; 826 antenna nets
+   * - ECO round 0
+     - repaired to +0.031 ns on extracted parasitics; 2,163 nets touched, 281 slow nets routed
+       again; 912 diodes on 809 nets, 344 pins that one diode does not cure; 222 antenna nets
+       after routing; the antenna pass ended detailed routing at 4 violations
+   * - ECO round 1
+     - −8.733 ns before, −1.234 ns repaired; 250 diodes on 231 nets; 110 antenna nets; routing 0
+       violations
+   * - Final, flow's own STA
+     - −7.418 ns setup at ss, hold +0.212 ns (ss) and +0.017 ns (ff)
+
+Sign-off (``signoff run`` inside `make signoff`) on rc-2's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - closure-2 (signoff-3)
+     - rc-2
+   * - antenna
+     - 814 nets
+     - 110 nets
+   * - slack, setup at ss
+     - −0.334 ns, 6 endpoints
+     - −7.418 ns, 72 endpoints, TNS −76.61 ns; status[3] output −2.919 ns
+   * - slack, hold
+     - passes
+     - passes
+   * - electrical at ss
+     - 416 slew, 12 capacitance
+     - 818 slew, 35 capacitance
+   * - clocks, port registers at ss
+     - 1.032 ns, 3 of 90
+     - 0.925 ns, 3 of 90
+   * - clocks, clock-pin slew at tt
+     - 138 ps
+     - 177 ps at one pin (u_lane3_fifo/word_q[13])
+   * - placement, routing, LVS, grid, IR, power, bench, mutants
+     - pass
+     - pass
+
+Setup and slew were lost in the ECO rounds' routing, not in repair. The worst path
+(runs/rc-2/worst_setup.txt) runs through wire25140, a clkbuf_1 that round 1's repair put at x
+1,250 um, y 1,205 um in channel A, whose net goes to a buf_2 at x 1,640 um, y 1,085 um in the
+c1 to c2 gap, 510 um away, and carries 0.875 pF, about 5 mm of wire. The buf_2's input also has
+a round-0 diode. Both ends lie at the north mouth of the c1 to c2 gap, the one place where gap-1
+still overflowed, and the net was routed again in that round. So every net that an ECO round routes
+through that mouth risks a detour, and the diode passes route far more nets than before (809 and
+231). The rounds' own figures show it: round 0 repaired to +0.031 ns and round 1 found −8.733 ns.
+
+The picture of rc-2's final layout also shows u_unwrap, outside the fence, placed north of it at
+the west edge (x 0 to 700 um, y 1,100 to 1,400 um), more than the 3.6 mm reach from the core clock
+pin.
+
+What was not run or checked: `make handoff` on rc-2 and the own checks are listed in the run
+table; the cure for DRT-1231 by a rerun in a new session was not seen to end clean; the c1 to c2
+mouth was not changed. runs/rc-2/ has the worst path and the congestion report.
