@@ -687,10 +687,11 @@ um. The SRAM rows sit where the table gives, and the front end (the lane buffers
 demodulator and CORDIC) is fenced on the core's south edge, from x 30 to 888 um and up to y 860 um,
 with the lanes entering on the west edge at y 250 to 700. The fence is as tall as a reach of 3.6 mm
 from the core clock pin allows, and ends 60 um west of the first SRAM column, so that the nets into
-channel B and up the column's west side have room. The unwrap unit stays out of the fence, between
-it and the update. The fence then holds 55.8% of its area in cells, against 61.3% with the unwrap
-inside and the gap at 30 um, where global routing overflowed in the gap on every placement (run
-gap-1).
+channel B and up the column's west side have room. The unwrap unit is not fenced. The fence then
+holds 55.8% of its area in cells, against 61.3% with the unwrap inside and the gap at 30 um, where
+global routing overflowed in the gap on every placement (run gap-1). Unfenced, the unwrap unit was
+placed north of the fence at the west edge in run rc-2, beyond the reach, so it needs a fence of
+its own.
 
 The core clock enters beside the keep-out and its tree must reach every sink within 3.5 ns at ss.
 Clkbuf_16s in parallel take the port's net, and each drives the first stage of up to four

@@ -9,16 +9,22 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 
 ![Routed layout](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not made. The best database is run
-closure-2: closure-1's routed design after two rounds of the reworked ECO stage, which repairs on
-extracted parasitics and routes again only the nets that it changed. Sign-off on it (run signoff-3)
-passes 25 checks, DRC and LVS among them, meets hold at every corner, and leaves four checks open,
-each in `signoff/pending` with its figure: setup −0.334 ns at ss on 6 endpoints, 416 slew and 12
-capacitance misses, 814 antenna nets, and three port registers more than 500 ps from the mean
-core_clk arrival. The clean-checkout release run did not get through: with the top level's
-assertion fix the netlist's placement overflowed global routing ten times over, and without it
-the tree stage stopped on a crash in the detailed placer (run record "Release attempt"). The
-picture shows run closure-2, with the routed core_clk tree drawn over the cells.
+The design is **not signed off**, and release 1.0 is not made. The best database for timing is
+run closure-2: closure-1's routed design after two rounds of the reworked ECO stage, which repairs
+on extracted parasitics and routes again only the nets that it changed. Sign-off on it (run
+signoff-3) passes 25 checks, DRC and LVS among them, meets hold at every corner, and leaves four
+checks open, each in `signoff/pending` with its figure: setup −0.334 ns at ss on 6 endpoints, 416
+slew and 12 capacitance misses, 814 antenna nets, and three port registers more than 500 ps from
+the mean core_clk arrival. The picture shows run closure-2, with the routed core_clk tree drawn
+over the cells.
+
+Two clean-clone release runs followed (record "Release candidates rc-1 and rc-2"). rc-1 stopped in
+its first ECO round on a pin that lost its access point (DRT-1231). rc-2, with a wider front gap,
+the unwrap unit out of the front-end fence and one antenna diode at each failing pin, reached
+sign-off with 109 global-route overflows and 110 antenna nets, the best figures so far, but its ECO
+rounds routed nets into the congested north mouth of the c1 to c2 gap on long detours, and setup
+fell to −7.418 ns. rc-2 is also not a single-commit run, because the ECO stage was mended while it
+ran, so it is not the release.
 
 ## RTL freeze
 
@@ -57,10 +63,10 @@ are estimates.
 | Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.932 ns, 0.183 ns worst | clock tree check on closure-2 |
 | Port registers from the mean arrival | ≤ 500 ps | 1.032 ns at ss, 3 of 90 over (fails) | signoff-3 |
 | Clock-pin slew at tt | ≤ 150 ps | 138 ps | signoff-3 |
-| Global routing | no overflow | 209 overflows at two channel mouths (fails) | closure-1 |
+| Global routing | no overflow | 209 overflows at two channel mouths (fails); 109 with the wider front gap | closure-1, rc-2 |
 | Detailed routing | no violation | 0, 4.27 m of wire, 552,288 vias | closure-2 |
 | Slew and capacitance | Liberty and SDC limits | 416 slew and 12 capacitance misses at ss (fails) | signoff-3 |
-| Antenna rules | no violation | 814 nets (fails) | signoff-3 |
+| Antenna rules | no violation | 814 nets (fails); 110 with one diode a pin, at the cost of setup (−7.418 ns) | signoff-3, rc-2 |
 | DRC and LVS of the GDS | clean | clean | signoff-3 |
 | Scan shift through all 13 chains | every chain | 13 of 13 chains, 9,791 flip-flops, on closure-2's final netlist | scan-sim-final on closure-2 |
 | Gray pointer buses between clocks | spread within 1 ns | 0.848 ns worst (lane0 write, ss) | check-gray-bus on closure-2 |
@@ -121,7 +127,7 @@ it. A clean clone of commit e9fb2af passed it in 9 minutes 37 seconds at 6 threa
 | `make cts` | clock trees and repair (`flow/cts.tcl`) |
 | `make global_route` | global routing with 20 extra iterations against overflow, then antenna jumpers on the guides (repair waits for the ECO round's extracted parasitics) |
 | `make detail_route` | detailed routing on met1 to met4 (`flow/detail_route.tcl`; `flow/antenna.tcl` runs no diode round in the release flow) |
-| `make eco` | two ECO rounds on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only, and incremental routing of the nets that changed and of those that still miss their slew limit; then the routed timing report (`flow/correlate.tcl`) |
+| `make eco` | two ECO rounds on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only (a site clear of their neighbours), incremental routing of the nets that changed and of those that still miss their slew limit, then one antenna diode at each failing pin (`flow/diodes.tcl`) and those nets routed again; a round that stops on DRT-1231 runs again with the named cell moved; then the routed timing report (`flow/correlate.tcl`) |
 | `make finish gds` | filler, the final database, DEF and netlist, then the GDS |
 | `make signoff` | every stage to GDS, `signoff run signoff/marlin_sle.toml` in func and shift at every corner, then the own checks |
 | `make handoff` | the hand-off views from the final database and their check (doc/integration.rst, "Hand-off views") |
@@ -145,26 +151,24 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 `signoff/pending` lists every check that the last sign-off run left open, each with its figure and
 run. In short:
 
-- Release 1.0 is not made. The clean-checkout `make signoff` of commit 616e7e5 stopped in the tree
-  stage on a segmentation fault inside `detailed_placement`: a padded conb_1 seven sites from a
-  row's start, next to hold buffers that repair put outside the core at the lane pins, crashes its
-  padding check. Legalization now keeps padded cells 20 sites off the row ends (`legalize` in
-  `flow/settings.tcl`), which cured it on that placement, but no full run has been made with it. An
-  earlier attempt with the top level's assertion fix placed so that global routing overflowed at
-  2,414 places, and was stopped in detailed routing. Run closure-2, the best database, was built
-  stage by stage.
-- Global routing: the front gap and the north mouth of the c1 to c2 gap overflow on every
-  placement so far (209 on closure-1, 909 with routability-driven placement, 2,414 with 27 more
-  cells, 11,934 with the fence 200 um taller). The fence holds the front end at 62%, but spreading
-  it made things worse, so the passages themselves need room. The slew misses that are left, most of the setup
-  that each ECO round gives back, and the trunk detours all come from these two places.
+- Release 1.0 is not made. rc-1 (commit 9cded6f) stopped on DRT-1231 in its first ECO round. rc-2
+  ran to sign-off, but with setup at −7.418 ns and the ECO code changed while it ran (record
+  "Release candidates rc-1 and rc-2"). The next release run must start from one commit, with a
+  cure for the detours below.
+- Global routing and ECO detours: a 60 um front gap with the unwrap unit out of the fence took the
+  overflow from 143 to 88 (run gap-1) and 109 in rc-2. What is left sits at the north mouth of the
+  c1 to c2 gap, and ECO rounds that route nets through it send them on detours of several
+  millimetres (0.875 pF on a net whose ends are 510 um apart in rc-2). The slew misses, most of the
+  setup that each round gives back, and the trunk detours come from these places. In rc-2 the
+  unwrap unit also went north of the fence, beyond the 3.6 mm reach from the core clock pin.
 - Core clock tree: the trunks are routed round the SRAMs on met3 and met4 (4.763 ns insertion and
   2.200 ns skew at ss on closure-2), and stages at the bends do not help, because the router takes
   the gap crossings round as well (record tree-5). Three port registers sit more than 500 ps from
   the mean; giving them leaves of their own from mids up to 600 um away made them later.
-- Antennas: 814 nets, side-area ratios on long met3 and met4 runs. Diodes now legalize with the
-  fence released after routing, but 3,736 of them left detailed routing at 1,237 violations, so
-  the release flow inserts none.
+- Antennas: 814 nets on closure-2, side-area ratios on long met3 and met4 runs. One diode at each
+  failing pin took that to 178 on closure-2's design (run antenna-1) and to 110 in rc-2, but the
+  passes route hundreds of nets again, and some took the detours above. The pins that are left
+  need ten diodes or more; a buffer beside each was tried (run antenna-2) but could not be judged.
 - The random-start bench run fails on the frozen RTL's assertion; the fix is recorded and waits for
   routing margin.
 
