@@ -94,9 +94,19 @@ Sign-off (``signoff run`` inside `make signoff`) on rc-2's final database:
    * - clocks, clock-pin slew at tt
      - 138 ps
      - 177 ps at one pin (u_lane3_fifo/word_q[13])
-   * - placement, routing, LVS, grid, IR, power, bench, mutants
+   * - DRC, LVS, placement, routing, grid, IR, power, bench, mutants
      - pass
      - pass
+   * - Verdict
+     - SIGNOFF FAIL under a probe name (25 checks pass)
+     - SIGNOFF OPEN, 24 pass; open: antenna, slack, clocks, electrical
+
+The own checks in `make signoff` passed except the two with pending rows: scan shift through 13
+of 13 chains (9,791 flip-flops), the four-state check, the Gray bus check (0.899 ns worst spread,
+lane1 read pointer at ss), final utilization 47.36% (69,189 cells of 752,674 um²); the clock tree
+check fails core_clk at ss with 4.609 ns insertion and 1.916 ns skew (1.733 and 0.685 ns at ff,
+lanes within their limits), and random-start fails as before. `make signoff` exited 0 after
+13,133 s, which includes the two holds and the contention described above.
 
 Setup and slew were lost in the ECO rounds' routing, not in repair. The worst path
 (runs/rc-2/worst_setup.txt) runs through wire25140, a clkbuf_1 that round 1's repair put at x
@@ -107,10 +117,24 @@ still overflowed, and the net was routed again in that round. So every net that 
 through that mouth risks a detour, and the diode passes route far more nets than before (809 and
 231). The rounds' own figures show it: round 0 repaired to +0.031 ns and round 1 found −8.733 ns.
 
+A count of detoured nets (flow/net_detours.py, runs/rc-2/detours.txt) shows where the wire goes.
+In rc-2, 192 nets carry more than 1 mm of wire beyond what their pins need (134 in closure-2), and
+the worst carry 5 to 7 mm for pins 450 um apart. Most of them (95) have one pin at y 760 to 780 um
+and another at y 1,200 to 1,220 um at the same x, between x 1,200 and 1,950 um: they join the
+bottom and top edges of row R2 straight across u_err0 and u_corr_even, which are closed to
+routing, so the router goes round through the gaps. Several are u_err0's own nets, from the read
+port whose pins face channel B to cells that placement put in channel A. Global placement sees the
+SRAM as no obstacle to a net, so any cell with loads on both sides of a row makes such a net. A
+cure would keep each SRAM port's capture flops in the channel that its pins face, so that a
+crossing, if any, comes after the flop with a cycle to spare. It was not tried.
+
 The picture of rc-2's final layout also shows u_unwrap, outside the fence, placed north of it at
 the west edge (x 0 to 700 um, y 1,100 to 1,400 um), more than the 3.6 mm reach from the core clock
 pin.
 
-What was not run or checked: `make handoff` on rc-2 and the own checks are listed in the run
-table; the cure for DRT-1231 by a rerun in a new session was not seen to end clean; the c1 to c2
-mouth was not changed. runs/rc-2/ has the worst path and the congestion report.
+`make handoff` on rc-2's final database wrote every view in 349 s at 8 threads, and the view check
+passed all 20 items (the SPEF reads left 271 drivers unannotated, as the check reports).
+
+What was not run or checked: the cure for DRT-1231 by a rerun in a new session was not seen to end
+clean; the c1 to c2 mouth was not changed; runs/signoff.csv was not taken from rc-2, since it is
+not the release. runs/rc-2/ has the worst path and the congestion report.

@@ -82,7 +82,7 @@ are estimates.
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | closure-1 |
 | Final utilization | reported | 47.55% (67,868 cells of 751,210 um² and the SRAMs) | signoff-3 |
 | Power and IR drop | drop ≤ 3% | 172.3 mW (estimate), 0.59% | signoff-3 |
-| CI time | 20 minutes | 9 minutes 37 seconds on a clean clone of e9fb2af | CI |
+| CI time | 20 minutes | 10 minutes 24 seconds on a clean clone of 9801337 | CI |
 
 ## Layout of the repository
 
@@ -117,7 +117,7 @@ checks for unconstrained endpoints, unmatched constraints, illegal macros and un
 the floorplan, outline and scan checks with their failing cases, then `signoff run --early` on the
 placed database. CI places without timing drive (`CI_PLACEMENT=fast`), since none of its checks
 depends on it; the release flow places timing-driven. `.ci/run` installs what is missing and calls
-it. A clean clone of commit e9fb2af passed it in 9 minutes 37 seconds at 6 threads for each half.
+it. A clean clone of commit 9801337 passed it in 10 minutes 24 seconds at 6 threads for each half.
 
 ## Flow
 
@@ -197,5 +197,5 @@ Known weaknesses, found by the bench and by reading the design:
 - The cell count is 56% over the plan's 37,000, mostly in the demodulator's multipliers, the
   update's addend buffer and the flip-flop elastic buffers (run record "First synthesis and the filter size").
 - Timing-driven global placement takes about 17 minutes on 8 threads. CI places without timing
-  drive and runs the bench beside placement, and took 9 minutes 37 seconds on a clean clone of
-  e9fb2af, within its 20-minute aim.
+  drive and runs the bench beside placement, and took 10 minutes 24 seconds on a clean clone of
+  9801337, within its 20-minute aim.
