@@ -122,11 +122,13 @@ In rc-2, 192 nets carry more than 1 mm of wire beyond what their pins need (134 
 the worst carry 5 to 7 mm for pins 450 um apart. Most of them (95) have one pin at y 760 to 780 um
 and another at y 1,200 to 1,220 um at the same x, between x 1,200 and 1,950 um: they join the
 bottom and top edges of row R2 straight across u_err0 and u_corr_even, which are closed to
-routing, so the router goes round through the gaps. Several are u_err0's own nets, from the read
-port whose pins face channel B to cells that placement put in channel A. Global placement sees the
-SRAM as no obstacle to a net, so any cell with loads on both sides of a row makes such a net. A
-cure would keep each SRAM port's capture flops in the channel that its pins face, so that a
-crossing, if any, comes after the flop with a cycle to spare. It was not tried.
+routing, so the router goes round through the gaps. The worst join two of repair's long-wire
+buffers: u_err0/wire23515, a clkbuf_16 just below u_err0, drives u_err0/wire23514 just above it.
+Repair buffers a long net along a Steiner tree that runs straight over the SRAM, puts the buffers
+on both edges of the row, and leaves a net that no route can take straight. Others join a read
+multiplexer at an SRAM's bottom edge to the top level's table-read mux4 in channel A (net22075,
+with a diode from each round). A cure must keep repair from making nets that cross a row, or route
+them first and repair on what the router did; neither was tried.
 
 The picture of rc-2's final layout also shows u_unwrap, outside the fence, placed north of it at
 the west edge (x 0 to 700 um, y 1,100 to 1,400 um), more than the 3.6 mm reach from the core clock
