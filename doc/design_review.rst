@@ -157,3 +157,46 @@ Second review
        checked at both corners.
      - make check-clock-tree; run cts-3 still misses at ss (4.538 ns insertion, 1.010 ns skew) and
        passes at ff
+
+Clock tree review
+-----------------
+
+These rows review the revised core clock tree of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The insertion budget was drawn on the first outline and had no sub level. On the frozen
+       outline the fence's far corner lies 4.0 mm from the first stage, and one distribution point
+       cannot drive the front end's clones and mids.
+     - serious
+     - The budget is taken on the frozen outline with the 5% late derate and the port's driver.
+       Distribution points and subs are clock inverters, with a sub level between each point and its
+       mids. The fence ends where a reach of 3.6 mm from the core clock pin allows, not the 3.5 mm
+       that the review asks for, because at 3.5 mm it held the front end at 59% of its area, over the
+       placement density.
+     - own clock tree check on the final extracted database inside ``make signoff``; still fails at
+       ss: 4.763 ns insertion and 2.200 ns skew on closure-2, 4.609 ns and 1.916 ns on rc-2, against
+       3.5 and 0.7 ns (pending row clock_tree_targets)
+   * - C2
+     - The registers on port paths left out the scan chains' ends and the core reset synchronizer.
+     - minor
+     - Each core chain's first and last flip-flops and the reset synchronizer join the other port
+       registers in leaves near the mean arrival.
+     - sign-off clocks check in func mode; still open: 3 of 90 registers over 500 ps, 1.032 ns worst
+       on signoff-3 and 0.925 ns on rc-2
+   * - C3
+     - The clock tree check counted the gate clones' CLK pins as skew sinks, so it read the clone
+       stage as skew whatever tree was built.
+     - minor
+     - Register and SRAM clock pins are the sinks; gate CLK pins are reported apart, and their enables
+       are left to the sign-off's gating checks.
+     - own clock tree check, which fails as it must with its limits cut to a tenth
+       (``make test-check-clock-tree``); closed

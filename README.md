@@ -158,8 +158,10 @@ run. In short:
 - Global routing and ECO detours: a 60 um front gap with the unwrap unit out of the fence took the
   overflow from 143 to 88 (run gap-1) and 109 in rc-2. What is left sits at the north mouth of the
   c1 to c2 gap, and ECO rounds that route nets through it send them on detours of several
-  millimetres (0.875 pF on a net whose ends are 510 um apart in rc-2). The slew misses, most of the
-  setup that each round gives back, and the trunk detours come from these places. In rc-2 the
+  millimetres (0.875 pF on a net whose ends are 510 um apart in rc-2). `flow/net_detours.py` counts
+  192 nets in rc-2 (134 in closure-2) with over 1 mm of extra wire, most of them straight across
+  row R2 between repair's long-wire buffers on its two edges. The slew misses, most of the setup
+  that each round gives back, and the trunk detours come from these places. In rc-2 the
   unwrap unit also went north of the fence, beyond the 3.6 mm reach from the core clock pin.
 - Core clock tree: the trunks are routed round the SRAMs on met3 and met4 (4.763 ns insertion and
   2.200 ns skew at ss on closure-2), and stages at the bends do not help, because the router takes
