@@ -127,11 +127,12 @@ buffers: u_err0/wire23515, a clkbuf_16 just below u_err0, drives u_err0/wire2351
 Repair buffers a long net along a Steiner tree that runs straight over the SRAM, puts the buffers
 on both edges of the row, and leaves a net that no route can take straight. Others join a read
 multiplexer at an SRAM's bottom edge to the top level's table-read mux4 in channel A (net22075,
-with a diode from each round). These nets are made at placement, not in the ECO: 202 nets run
-straight across row R2 after placement repair in rc-2 and 203 at the end (157 in closure-2's final
-database), and most of their pins are repair's place* and wire* buffers (flow/row_crossings.py,
-runs/rc-2/row_crossings.txt). A cure must keep placement repair from making nets that cross a row,
-or give it routed lengths; neither was tried.
+with a diode from each round). These nets are made in global placement, not in the ECO: in rc-2,
+192 nets run straight across row R2 after timing-driven global placement (178 of their pins on the
+place* buffers that it keeps from its repair), 202 after placement repair and 203 at the end (157
+in closure-2's final database); flow/row_crossings.py, runs/rc-2/row_crossings.txt. The placer
+sees an SRAM as no obstacle to a net. A cure must keep global placement and its repair from
+stretching nets across a row; none was tried.
 
 The picture of rc-2's final layout also shows u_unwrap, outside the fence, placed north of it at
 the west edge (x 0 to 700 um, y 1,100 to 1,400 um), more than the 3.6 mm reach from the core clock
