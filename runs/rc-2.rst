@@ -130,8 +130,10 @@ multiplexer at an SRAM's bottom edge to the top level's table-read mux4 in chann
 with a diode from each round). These nets are made in global placement, not in the ECO: in rc-2,
 192 nets run straight across row R2 after timing-driven global placement (178 of their pins on the
 place* buffers that it keeps from its repair), 202 after placement repair and 203 at the end (157
-in closure-2's final database); flow/row_crossings.py, runs/rc-2/row_crossings.txt. The placer
-sees an SRAM as no obstacle to a net. A cure must keep global placement and its repair from
+in closure-2's final database); flow/row_crossings.py, runs/rc-2/row_crossings.txt. CI's global
+placement of commit 9801337, the same floorplan without timing drive, has 124, all between logic
+cells. The placer sees an SRAM as no obstacle to a net, and its timing-driven repair adds buffers
+on both edges. A cure must keep global placement and its repair from
 stretching nets across a row; none was tried.
 
 The picture of rc-2's final layout also shows u_unwrap, outside the fence, placed north of it at
