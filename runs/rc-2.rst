@@ -136,7 +136,8 @@ cells. The placer sees an SRAM as no obstacle to a net, and its timing-driven re
 on both edges. A cure must keep global placement and its repair from
 stretching nets across a row; none was tried.
 
-The picture of rc-2's final layout also shows u_unwrap, outside the fence, placed north of it at
+The picture of rc-2's final layout (runs/rc-2/route.png, drawn by flow/render_layout.py from its
+final DEF) also shows u_unwrap, outside the fence, placed north of it at
 the west edge (x 0 to 700 um, y 1,100 to 1,400 um), more than the 3.6 mm reach from the core clock
 pin.
 
