@@ -259,3 +259,13 @@ parasitics. Each run has a record in this folder.
      - see record
      - not read
      - rc-2
+   * - place-3
+     - 4ae9dce with the placer's kept buffers dropped
+     - placement repair (stopped there)
+     - −102.57 (global placement, unbuffered)
+     - −122,378
+     - not run
+     - not run
+     - not run
+     - 787,894 (global placement)
+     - place-3
