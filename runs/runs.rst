@@ -269,3 +269,23 @@ parasitics. Each run has a record in this folder.
      - not run
      - 787,894 (global placement)
      - place-3
+   * - reach-1
+     - fa5edb2 with u_unwrap in a fence of its own, clean clone, 4 threads
+     - global routing
+     - −4.440
+     - −89.1
+     - −0.855 (ss), −0.517 (ff) (global routing)
+     - 1,214
+     - not run
+     - 765,473 (placement)
+     - reach-1
+   * - gap-2
+     - as reach-1, with the c1 to c2 gap at 90 um, 3 threads
+     - global routing
+     - −3.409
+     - −205.5
+     - +0.091 (ss), −0.062 (ff) (global routing)
+     - 108
+     - not run
+     - 763,766 (placement)
+     - reach-1
