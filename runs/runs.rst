@@ -289,3 +289,13 @@ parasitics. Each run has a record in this folder.
      - not run
      - 763,766 (placement)
      - reach-1
+   * - update-1
+     - fa5edb2 with u_update in an inclusive region over channel B, clean clone, 4 threads
+     - global routing (stopped after its report)
+     - −10.414
+     - −12,052
+     - −3.743 (ss), −1.247 (ff) (global routing)
+     - 62,970
+     - not run
+     - 771,121 (placement)
+     - update-1
