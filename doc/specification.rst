@@ -689,9 +689,10 @@ with the lanes entering on the west edge at y 250 to 700. The fence is as tall a
 from the core clock pin allows, and ends 60 um west of the first SRAM column, so that the nets into
 channel B and up the column's west side have room. The unwrap unit is not fenced. The fence then
 holds 55.8% of its area in cells, against 61.3% with the unwrap inside and the gap at 30 um, where
-global routing overflowed in the gap on every placement (run gap-1). Unfenced, the unwrap unit was
-placed north of the fence at the west edge in run rc-2, beyond the reach, so it needs a fence of
-its own.
+global routing overflowed in the gap on every placement (run gap-1). Unfenced, the unwrap unit is
+placed north of the fence at the west edge (rc-2, and release 1.0 in run rc-3, with 390 of its cells
+beyond the reach). A fence of its own within the reach (run reach-1) kept it there but packed the
+update beside the c1 to c2 gap and overflowed global routing, so release 1.0 leaves it unfenced.
 
 The core clock enters beside the keep-out and its tree must reach every sink within 3.5 ns at ss.
 Clkbuf_16s in parallel take the port's net, and each drives the first stage of up to four

@@ -259,6 +259,16 @@ parasitics. Each run has a record in this folder.
      - see record
      - not read
      - rc-2
+   * - rc-3 (release 1.0)
+     - fa5edb2, clean clone, 8 threads, one commit
+     - sign-off and hand-off
+     - −5.951
+     - −155.5
+     - +0.257 (ss), +0.021 (ff) (sign-off)
+     - 88
+     - 0 at sign-off; 6 router shorts with u_err0 after the last ECO round
+     - 754,726 (final)
+     - rc-3
    * - place-3
      - 4ae9dce with the placer's kept buffers dropped
      - placement repair (stopped there)
