@@ -132,7 +132,12 @@ the stage in the next flow.
 Hand-off
 --------
 
-HANDOFF_TAIL
+`make handoff THREADS=8` on the final database, straight after `make signoff`, wrote every view
+(GDS, abstract LEF, the netlist and the powered netlist, SPEF at maximum and minimum RC, the SDC
+of each mode, and the block's Liberty models at ss_100C_1v60 and ff_n40C_1v95, each written in a
+session of its own) and passed its view check, all 20 items, from 01:07:38 to 01:14:42 (about
+424 s). The check reads dac_valid 4.409 ns after core_clk in the ss model and 1.589 ns in the ff
+model, and 271 drivers that the SPEF leaves unannotated. The views are not committed.
 
 What was not run or checked
 ---------------------------
