@@ -183,15 +183,16 @@ These rows review the revised core clock tree of the plan.
        that the review asks for, because at 3.5 mm it held the front end at 59% of its area, over the
        placement density.
      - own clock tree check on the final extracted database inside ``make signoff``; still fails at
-       ss: 4.763 ns insertion and 2.200 ns skew on closure-2, 4.609 ns and 1.916 ns on rc-2, against
-       3.5 and 0.7 ns (pending row clock_tree_targets)
+       ss: 4.763 ns insertion and 2.200 ns skew on closure-2, 4.609 ns and 1.916 ns on rc-2, 4.708 ns
+       and 2.002 ns on release 1.0 (run rc-3), against 3.5 and 0.7 ns (pending row
+       clock_tree_targets)
    * - C2
      - The registers on port paths left out the scan chains' ends and the core reset synchronizer.
      - minor
      - Each core chain's first and last flip-flops and the reset synchronizer join the other port
        registers in leaves near the mean arrival.
      - sign-off clocks check in func mode; still open: 3 of 90 registers over 500 ps, 1.032 ns worst
-       on signoff-3 and 0.925 ns on rc-2
+       on signoff-3, 0.925 ns on rc-2 and 0.996 ns on release 1.0 (run rc-3)
    * - C3
      - The clock tree check counted the gate clones' CLK pins as skew sinks, so it read the clone
        stage as skew whatever tree was built.

@@ -83,8 +83,62 @@ SRAM's typical-only Liberty view (paths through SRAM pins, power, IR drop) are e
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | |
 | Final utilization | reported | 47.39% (69,189 cells of 754,726 um² and the SRAMs) | |
 | Power and IR drop | drop ≤ 3% | 174.0 mW (estimate), 0.57% | |
-| CI time | 20 minutes | CI_FIGURE | |
+| CI time | 20 minutes | 10 minutes 54 seconds on a clean clone of 52de19b, with an empty HOME | |
 
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface, plan review, integration notes (reStructuredText) |
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level testbench and the SRAM's simulation model |
+| model/ | Python reference model and the generator of tests/cases/ |
+| tests/ | own checks' benches (scan shift, four-state) and their cases |
+| constraints/ | SDC for the func and shift modes |
+| flow/ | Yosys, OpenROAD and KLayout scripts, one per stage, and the own checks |
+| signoff/ | sign-off configuration, locked limits and open items |
+| runs/ | run table, records, layout pictures and report excerpts |
+
+## Tools
+
+The project needs the machine's EDA tools on PATH: Yosys (with read_slang), OpenROAD, Verilator,
+Icarus Verilog, KLayout, Python 3 and the `signoff` command, which is the project's sign-off: only
+its SIGNOFF PASS is signed off. The sky130A kit is read from `$PDK_ROOT` and the flow's platform
+files from `$FLOW_HOME`.
+
+## Test
+
+```
+make ci
+```
+
+`make ci` runs the model's self-checks, `signoff run signoff/marlin_sle.toml --only
+lock,design,bench,coverage,mutants`, and beside them the flow through global placement with its
+checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies,
+the floorplan, outline and scan checks with their failing cases, then `signoff run --early` on the
+placed database. CI places without timing drive (`CI_PLACEMENT=fast`), since none of its checks
+depends on it; the release flow places timing-driven. `.ci/run` installs what is missing and calls
+it. A clean clone of commit 52de19b passed it in 10 minutes 54 seconds at 6 threads for each half,
+with an empty HOME.
+
+## Flow
+
+| Target | Does |
+|---|---|
+| `make place` | synthesis, floorplan, grid, taps, scan swap, global placement, chain stitching, placement repair |
+| `make cts` | clock trees and repair (`flow/cts.tcl`) |
+| `make global_route` | global routing with 20 extra iterations against overflow, then antenna jumpers on the guides (repair waits for the ECO round's extracted parasitics) |
+| `make detail_route` | detailed routing on met1 to met4 (`flow/detail_route.tcl`; `flow/antenna.tcl` runs no diode round in the release flow) |
+| `make eco` | two ECO rounds on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only (a site clear of their neighbours), incremental routing of the nets that changed and of those that still miss their slew limit, then one antenna diode at each failing pin (`flow/diodes.tcl`) and those nets routed again; a round that stops on DRT-1231 runs again with the named cells moved (it does not stop when routing leaves violations: release 1.0 kept 6); then the routed timing report (`flow/correlate.tcl`) |
+| `make finish gds` | filler, the final database, DEF and netlist, then the GDS |
+| `make signoff` | every stage to GDS, `signoff run signoff/marlin_sle.toml` in func and shift at every corner, then the own checks |
+| `make handoff` | the hand-off views from the final database and their check (doc/integration.rst, "Hand-off views") |
+
+The own checks in `make signoff` are the scan shift simulation of the final netlist
+(`tests/scan_shift.py`), a four-state Icarus simulation in which no control output is unknown
+after each reset (`tests/four_state.py`), the clock tree check in both modes
+(`flow/clock_tree_check.tcl`), the Gray bus check (`flow/gray_bus_check.tcl`) with its failing
+case, the final utilization figure, and the bench from random start values (`make random-start`).
 Each own check was seen to fail on a bad input: a swapped chain pair, a reset never applied,
 limits cut to a tenth, limits cut to a hundredth. The random-start run was seen to fail only on
 the RTL before its assertion fix, and keeps no failing case of its own. A miss whose row is in
