@@ -3,8 +3,9 @@ Release 1.0, run rc-3
 
 Run rc-3 is release 1.0: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of
 commit fa5edb2 with an empty build folder, started at 21:17 on 2026-12-26, then `make handoff` on
-its final database. Nothing was changed, held or rerun while it ran; every stage was built at that
-one commit. The design is not signed off: the verdict is SIGNOFF OPEN, with four checks open, each
+its final database. Nothing in the clone or its build folder was changed, held or rerun while it
+ran, and every stage was built at that one commit; read-only scripts (the clock tree check on a
+copy of its libraries, flow/net_detours.py and others) read its databases from outside. The design is not signed off: the verdict is SIGNOFF OPEN, with four checks open, each
 on the pending list.
 
 The flow is rc-2's (record "Release candidates rc-1 and rc-2") with the ECO stage as it stood at
@@ -56,10 +57,12 @@ Stages
 `make signoff` took 13,797 s (21:17:41 to 01:07:38), with runs reach-1, gap-2 and update-1 beside it
 on up to 7 further threads, so its stage times are not those of an idle machine.
 
-Round 0's antenna pass did what rc-2's did, only worse: the round repaired setup to −0.061 ns, and
-routing 817 nets again for the diodes left round 1 with −29.632 ns, even −1.197 ns at the fast
-corner. Round 1 repaired most of it, and its own routing (repair's nets, the slow nets and 194
-diode nets) gave back less than it took. The final database carries 210 nets with more than 1 mm
+Round 0 repaired setup to −0.061 ns on extracted parasitics, then routed its repaired nets, the
+slow nets and, in its antenna pass, 817 diode nets again, and round 1 found −29.632 ns, even
+−1.197 ns at the fast corner. The same happened in rc-2 (+0.031 to −8.733 ns). The round reports
+no timing between its repair routing and its antenna pass, so how much each part lost was not
+measured. Round 1 repaired most of it, and its own routing (repair's nets, the slow nets and 194
+diode nets) gave back 1.5 ns of the 23.7 ns that it gained. The final database carries 210 nets with more than 1 mm
 of wire beyond their pins' needs (flow/net_detours.py, runs/rc-3/detours.txt; 192 in rc-2), up to
 9 mm for pins 425 um apart, nearly all across row R2.
 

@@ -25,8 +25,8 @@ items). The picture shows release 1.0's routed layout with the core_clk tree dra
 The best timing so far is still run closure-2 (sign-off run signoff-3: setup −0.334 ns on 6
 endpoints, 416 slew misses, 814 antenna nets), built in steps over several commits. The release's
 ECO rounds put one antenna diode at each failing pin and route those nets again; that takes the
-antenna nets from 814 to 111, but the rerouted nets detour round SRAM row R2, and setup falls from
-−0.061 ns after round 0's repair to −5.951 ns at the end (Open items).
+antenna nets from 814 to 111, but the rounds' rerouted nets detour round SRAM row R2, and setup
+falls from −0.061 ns after round 0's repair to −5.951 ns at the end (Open items).
 
 ## RTL freeze
 
@@ -155,9 +155,10 @@ run. In short:
 
 - Release 1.0 is not signed off (record "Release 1.0, run rc-3"). Each ECO round repairs setup to
   about −0.06 ns on extracted parasitics, and then routes again the nets that it changed and
-  every net that gets an antenna diode. In release 1.0, round 0's diode pass routed 817 nets
-  again and left round 1 with −29.632 ns; round 1 repaired to −7.420 ns and ended at −5.951 ns.
-  The next flow must repair after the diode pass, or route the diode nets without detours.
+  every net that gets an antenna diode. In release 1.0, round 0 repaired to −0.061 ns, then
+  routed its repaired nets and 817 diode nets again, and round 1 found −29.632 ns (how much each
+  part lost was not measured); round 1 repaired to −7.420 ns and ended at −5.951 ns. The next
+  flow must repair after the diode pass, or route those nets without detours.
 - Routing shorts: release 1.0's last ECO routing ended with 6 met1 shorts between net21856 and
   u_err0's macro, inside the SRAM's south-west corner (x 948.7 to 981.5 um, y 784.0 to
   830.2 um). The ECO stage does not stop on a routing violation, the sign-off's routing check
