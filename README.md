@@ -153,9 +153,9 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 `signoff/pending` lists every check that the last sign-off run left open, each with its figure and
 run. In short:
 
-- Release 1.0 is not signed off (record "Release 1.0, run rc-3"). Each ECO round repairs setup to
-  about −0.06 ns on extracted parasitics, and then routes again the nets that it changed and
-  every net that gets an antenna diode. In release 1.0, round 0 repaired to −0.061 ns, then
+- Release 1.0 is not signed off (record "Release 1.0, run rc-3"). The first ECO round repairs
+  setup to about −0.06 ns on extracted parasitics, and then routes again the nets that it changed
+  and every net that gets an antenna diode. In release 1.0, round 0 repaired to −0.061 ns, then
   routed its repaired nets and 817 diode nets again, and round 1 found −29.632 ns (how much each
   part lost was not measured); round 1 repaired to −7.420 ns and ended at −5.951 ns. The next
   flow must repair after the diode pass, or route those nets without detours.
