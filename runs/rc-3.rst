@@ -60,8 +60,8 @@ on up to 7 further threads, so its stage times are not those of an idle machine.
 Round 0 repaired setup to −0.061 ns on extracted parasitics, then routed its repaired nets, the
 slow nets and, in its antenna pass, 817 diode nets again, and round 1 found −29.632 ns, even
 −1.197 ns at the fast corner. The same happened in rc-2 (+0.031 to −8.733 ns). The round reports
-no timing between its repair routing and its antenna pass, so how much each part lost was not
-measured. Round 1 repaired to −7.420 ns, and after its own routing (repair's nets, the slow nets
+no timing between its repair routing and its antenna pass; run split-1 measured it afterwards:
+the repair's routing alone leaves −10.748 ns, and the antenna pass the rest. Round 1 repaired to −7.420 ns, and after its own routing (repair's nets, the slow nets
 and 194 diode nets) the final database reads −5.951 ns, 1.5 ns better than the repair's figure. The final database carries 210 nets with more than 1 mm
 of wire beyond their pins' needs (flow/net_detours.py, runs/rc-3/detours.txt; 192 in rc-2), up to
 9 mm for pins 425 um apart, nearly all across row R2.

@@ -309,3 +309,13 @@ parasitics. Each run has a record in this folder.
      - not run
      - 771,121 (placement)
      - update-1
+   * - split-1
+     - fa5edb2, ECO round 0 on rc-3's routed database without the antenna pass, 8 threads
+     - first ECO round
+     - −10.748
+     - not read
+     - +0.179 (ss), +0.004 (ff) (extracted)
+     - (rc-3's)
+     - 0 (router)
+     - not read
+     - split-1

@@ -157,8 +157,11 @@ run. In short:
   setup to about −0.06 ns on extracted parasitics, and then routes again the nets that it changed
   and every net that gets an antenna diode. In release 1.0, round 0 repaired to −0.061 ns, then
   routed its repaired nets and 817 diode nets again, and round 1 found −29.632 ns (how much each
-  part lost was not measured); round 1 repaired to −7.420 ns and ended at −5.951 ns. The next
-  flow must repair after the diode pass, or route those nets without detours.
+  part lost was not measured in the release run); round 1 repaired to −7.420 ns and ended at
+  −5.951 ns. Run split-1 repeated round 0 without the antenna pass: its own routing alone left
+  −10.748 ns, so both the repair's routing and the diode nets' routing lose timing, on nets that
+  detour round row R2. The next flow must judge each repair after its own routing and put the
+  diodes in before it, or route those nets without detours.
 - Routing shorts: release 1.0's last ECO routing ended with 6 met1 shorts between net21856 and
   u_err0's macro, inside the SRAM's south-west corner (x 948.7 to 981.5 um, y 784.0 to
   830.2 um). The ECO stage does not stop on a routing violation, the sign-off's routing check
