@@ -83,7 +83,7 @@ SRAM's typical-only Liberty view (paths through SRAM pins, power, IR drop) are e
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | |
 | Final utilization | reported | 47.39% (69,189 cells of 754,726 um² and the SRAMs) | |
 | Power and IR drop | drop ≤ 3% | 174.0 mW (estimate), 0.57% | |
-| CI time | 20 minutes | 10 minutes 54 seconds on a clean clone of 52de19b, with an empty HOME | |
+| CI time | 20 minutes | 9 minutes 24 seconds on a clean clone of a6b41b1, with an empty HOME | |
 
 ## Layout of the repository
 
@@ -118,7 +118,7 @@ checks for unconstrained endpoints, unmatched constraints, illegal macros and un
 the floorplan, outline and scan checks with their failing cases, then `signoff run --early` on the
 placed database. CI places without timing drive (`CI_PLACEMENT=fast`), since none of its checks
 depends on it; the release flow places timing-driven. `.ci/run` installs what is missing and calls
-it. A clean clone of commit 52de19b passed it in 10 minutes 54 seconds at 6 threads for each half,
+it. A clean clone of commit a6b41b1 passed it in 9 minutes 24 seconds at 6 threads for each half,
 with an empty HOME.
 
 ## Flow
