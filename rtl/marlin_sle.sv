@@ -749,11 +749,29 @@ module marlin_sle #(
 
   assign status = status_q;
 
-  // Every correction point must be written after the synthesizer has read it in this sweep
+  // Every correction point must be written after the synthesizer has read it in this sweep.
+  // Synthesis removes the check (chformal -remove) and reads it in its frozen form, so that the
+  // synthesized netlist stays the frozen one. Simulation holds the check off until the first core
+  // edge in reset, because before reset has acted the units' state is arbitrary and a random start
+  // can raise corr_write; the flag stays clear through every later reset.
+`ifdef SYNTHESIS
   always_ff @(posedge core_clk) begin
     if (corr_write) begin
       assert ({1'b0, corr_write_point} < read_point);
     end
   end
+`else
+  logic unchecked_q = 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    unchecked_q <= unchecked_q & rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!unchecked_q && corr_write) begin
+      assert ({1'b0, corr_write_point} < read_point);
+    end
+  end
+`endif
 
 endmodule

@@ -21,7 +21,9 @@ and another lies within 0.14 um of it: the short is real metal, not only an abst
 Sign-off's routing check read 0 shorts and 0 violations on rc-3's final database, and its DRC
 reads the SRAM as a black box (its note), so neither reports these shorts. This stands in
 signoff/pending as a row of its own that starts with 'tool:'; the flow's own check (below) stands
-in for it.
+in for it. Run routing-retry-1 read the same database again with signoff 1.6d
+(``signoff run --only routing``, 414 s): 0 shorts, 0 rule violations and 0 router violations, so
+the row stays.
 
 Why the router drew them
 ------------------------

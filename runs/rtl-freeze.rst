@@ -111,3 +111,29 @@ The run-1 register-port read path (run signoff-1: −2.502 ns at ss from u_corr_
 flops into u_regport) called for no pipeline stage: its time went into one 1.26 pF net from a
 buf_4 that routing had taken round the SRAM row, which design repair on global-route parasitics
 now buffers. The path is read again on the closure run.
+
+The assertion fix, outside synthesis
+------------------------------------
+
+The fix went back in without changing the netlist. Under ``ifdef SYNTHESIS``, which the flow's
+SystemVerilog reader defines, the assertion stands exactly as frozen, and synthesis removes it with
+``chformal -remove`` as before. Simulation builds the other branch, the flagged check above. We
+first put the flag and the check both outside synthesis, and that netlist still differed from
+release 1.0's (57,847 lines naming a cell against 57,819, by ``grep -c sky130_fd_sc_hd__``), so the
+netlist follows the assertion's cells ahead of their removal, not the flag alone. The cause inside
+Yosys was not read further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (scratch build, commit of this change)
+     - Result
+   * - ``make synth THREADS=8`` against release 1.0's synthesized netlist (``cmp``)
+     - identical, byte for byte
+   * - ``make random-start``, seeds 1 and 4, ``resets`` and ``workload``
+     - all four runs pass (each stopped at 6 ns before)
+   * - ``make bench`` (sign-off's lock, design, bench, coverage and mutants)
+     - PASS: bench 17 of 17, mutants 29 of 30 (19 of 20 control), as before
+
+Release 1.1 (commit 65a04c1) was built before this change and keeps the miss. The pending row
+random_start is removed.

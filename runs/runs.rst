@@ -359,3 +359,13 @@ parasitics. Each run has a record in this folder.
      - 5 met1 shorts across u_err0 after two retries
      - not read
      - eco-route-1
+   * - routing-retry-1
+     - fa5edb2 (release 1.0's final database), signoff 1.6d, ``--only routing``
+     - sign-off's routing check alone
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 read by the check, against the router's 6 met1 shorts
+     - not read
+     - eco-route-1
