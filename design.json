@@ -48,6 +48,7 @@
       "+test=sched +case=sched_1024_a127 +restart=stop",
       "+test=sched +case=short +restart=reset",
       "+test=sched +case=power +gap=1",
+      "+test=sched +case=converge",
       "+test=resets",
       "+test=regport"
     ]

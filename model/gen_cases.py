@@ -42,6 +42,10 @@ writes it. In the short case the lane words of sweep 1 from sample 601 on have
 the valid bit clear, so its collection stops with 600 points stored and is
 aborted by the marker of sweep 2, and pass 1 ends before its step 582.
 
+A case marked to settle must also show its loop converging: the RMS of the
+error points that the model collects from the last sweep's lane words must be
+at most a tenth of the first sweep's, or --check fails it.
+
 A write in late.hex is made once the drive of its sweep k is past cycle 256.
 Collections after sweep k and passes from pass k on use it, because pass k
 copies its settings near the end of sweep k. That holds only when collection
@@ -64,6 +68,7 @@ import marlin_sle_model as model
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FINAL_TABLES = range(6)
+SETTLING_RATIO = 10.0
 
 
 # Laser, interferometer and ADC
@@ -134,6 +139,7 @@ class Case:
     power_center: float = 0.0
     extra_tables: list = field(default_factory=list)
     late_writes: list = field(default_factory=list)
+    settles: bool = False
 
     def base_profile(self):
         span = self.drive_end - self.drive_start
@@ -200,15 +206,26 @@ def profile_words(kind, points, values):
     return [(select + (p & 1), p >> 1, value) for p, value in zip(points, values)]
 
 
+def workload_plant():
+    return Plant(seed=11, rate_center=8000.0, rate_slope=8000.0,
+                 rate_curve=270.0, rate_cubic=-420.0, direction=1)
+
+
 def build_cases():
     cases = []
 
     cases.append(Case(
         name="workload", length=1024, sweeps=8, advance=16, marker_delay=100,
         alpha=0xC000, gamma=400, taps=[4096, 8192, 4096],
-        plant=Plant(seed=11, rate_center=8000.0, rate_slope=8000.0,
-                    rate_curve=270.0, rate_cubic=-420.0, direction=1),
-        gain_error=(1.01, 0.99, 1.0, 1.0)))
+        plant=workload_plant(), gain_error=(1.01, 0.99, 1.0, 1.0)))
+
+    # The workload plant under the recommended update settings, which the tuning slope of this
+    # plant (G = -0.2404) sets to a backward difference, gamma 32767, alpha 0x827D and no advance.
+    # Its loop must settle within the 30 sweeps.
+    cases.append(Case(
+        name="converge", length=1024, sweeps=30, advance=0, marker_delay=100,
+        alpha=0x827D, gamma=32767, taps=[-32767, 32767, 0],
+        plant=workload_plant(), gain_error=(1.01, 0.99, 1.0, 1.0), settles=True))
 
     cases.append(Case(
         name="sched_1500_a127", length=1500, sweeps=4, advance=127, marker_delay=40,
@@ -417,6 +434,53 @@ def check(folder, constants=model.Constants()):
     return problems
 
 
+def rms(values):
+    return math.sqrt(sum(value * value for value in values) / len(values))
+
+
+def settling_curve(folder):
+    """RMS of the error points of each sweep of a case folder, in phase LSBs.
+
+    The points depend only on the lane words and the demodulator and unwrap
+    settings, so each sweep is collected on its own without the update.
+    """
+    params = read_hex(folder / "params.hex")
+    length, sweeps, filter_taps = params[0], params[1], params[4]
+    regs = read_hex(folder / "regs.hex")
+    config = model.Config.from_register_writes(
+        [(line >> 32, line & 0xFFFFFFFF) for line in regs], filter_taps)
+    lanes = read_hex(folder / "lanes.hex")
+    engine = model.Engine(config, model.Memories())
+    curve = []
+    for k in range(sweeps):
+        words = [tuple(line >> (16 * lane) & 0xFFFF for lane in range(4))
+                 for line in lanes[k * length:(k + 1) * length]]
+        curve.append(rms(engine.collect(words)))
+    return curve
+
+
+def settling_problems(curve):
+    if len(curve) < 2:
+        return ["%d sweeps, too few to settle" % len(curve)]
+    if curve[-1] * SETTLING_RATIO > curve[0]:
+        return ["sweep %d RMS %.0f is above a tenth of sweep 0's %.0f" % (len(curve) - 1, curve[-1], curve[0])]
+    return []
+
+
+def check_case(case, folder, constants=model.Constants()):
+    """check() of a case folder and, for a case that must settle, its learning curve.
+
+    Returns the problems and the curve, which is None for other cases.
+    """
+    if not folder.is_dir():
+        return ["missing folder %s" % folder], None
+    problems = check(folder, constants)
+    if problems or not case.settles:
+        return problems, None
+    curve = settling_curve(folder)
+    return settling_problems(curve), curve
+
+
 def summary(case, engine):
     errors = [max(abs(e) for e in engine.memories.error_bank(k % 2)[:engine.collections[k].stored])
               for k in range(len(engine.collections))]
@@ -439,8 +503,10 @@ def main():
     for name in names:
         folder = CASES_DIR / name
         if args.check:
-            problems = check(folder) if folder.is_dir() else ["missing folder %s" % folder]
+            problems, curve = check_case(cases[name], folder)
             print("%-16s %s" % (name, "FAIL " + "; ".join(problems) if problems else "PASS"))
+            if curve:
+                print("    RMS by sweep %s" % " ".join("%.0f" % value for value in curve))
             failed |= bool(problems)
         else:
             print(summary(cases[name], generate(cases[name], folder)))

@@ -1,5 +1,6 @@
 """Self-checks of the Marlin-SLE reference model and of the committed test vectors."""
 
+import dataclasses
 import math
 import shutil
 import sys
@@ -300,6 +301,32 @@ class Learning(unittest.TestCase):
     def test_short_curve_fails(self):
         self.assertNotEqual(learning.verdict([100.0] + [1.0] * (learning.SWEEPS - 2)), [])
 
+    def test_converge_case_takes_the_rule(self):
+        case = gen_cases.build_cases()["converge"]
+        workload = gen_cases.build_cases()["workload"]
+        self.assertEqual((case.plant, case.gain_error, case.length), (workload.plant, workload.gain_error, 1024))
+        config = learning.recommended(workload.config(), workload.base_profile())
+        self.assertEqual(case.config(), config)
+
+    def test_wrong_sign_case_does_not_settle(self):
+        # The converge case generated with the wrong-signed gamma replays cleanly and fails only on settling
+        case = gen_cases.build_cases()["converge"]
+        wrong = learning.read_settings(gen_cases.CASES_DIR / "learning_wrong_sign.txt", case.config())
+        case = dataclasses.replace(case, advance=wrong.advance, alpha=wrong.alpha, gamma=wrong.gamma,
+                                   taps=wrong.taps)
+        with tempfile.TemporaryDirectory() as scratch:
+            folder = Path(scratch) / "converge"
+            gen_cases.generate(case, folder)
+            problems, curve = gen_cases.check_case(case, folder)
+        self.assertEqual(len(problems), 1)
+        self.assertTrue(problems[0].startswith("sweep 29 RMS"), problems[0])
+        self.assertGreater(curve[-1], curve[0])
+
+    def test_flat_curve_does_not_settle(self):
+        self.assertNotEqual(gen_cases.settling_problems([6000.0, 601.0]), [])
+        self.assertNotEqual(gen_cases.settling_problems([6000.0]), [])
+        self.assertEqual(gen_cases.settling_problems([6000.0, 600.0]), [])
+
 
 class Vectors(unittest.TestCase):
     def folders(self):
@@ -309,8 +336,9 @@ class Vectors(unittest.TestCase):
         return folders
 
     def test_replay_matches(self):
+        cases = gen_cases.build_cases()
         for folder in self.folders():
-            self.assertEqual(gen_cases.check(folder), [], folder.name)
+            self.assertEqual(gen_cases.check_case(cases[folder.name], folder)[0], [], folder.name)
 
     def test_replay_fails_with_flipped_constant(self):
         folder = gen_cases.CASES_DIR / "sched_1500_a127"

@@ -1,14 +1,14 @@
 Learning loop convergence
 =========================
 
-The bench cases check the learning update bit for bit, but their loop does not converge. We ran the
-reference model in closed loop on the bench's plant for 30 sweeps and looked for the cause. The
-plant is the workload case's: a static cubic tuning curve, three coupler outputs with 1% gain error
-and up to 12 mrad of skew, a power monitor, ADC noise and a random fringe phase at the start of each
-sweep. L is 1,024 and sweep k is driven with the profile after passes 0 to k−2, as in the
-Marlin-SLE specification, section Learning update. The figure of merit is the RMS of the 1,024 error points of
-each collection in phase LSBs (2π/65536). The loop passes when sweeps 25 to 29 all stay at or below a
-tenth of sweep 0's RMS.
+The first bench cases check the learning update bit for bit, but their loop does not converge. We
+ran the reference model in closed loop on the bench's plant for 30 sweeps and looked for the cause.
+The plant is the workload case's: a static cubic tuning curve, three coupler outputs with 1% gain
+error and up to 12 mrad of skew, a power monitor, ADC noise and a random fringe phase at the start
+of each sweep. L is 1,024 and sweep k is driven with the profile after passes 0 to k−2, as in the
+Marlin-SLE specification, section Learning update. The figure of merit is the RMS of the 1,024 error
+points of each collection in phase LSBs (2π/65536). The loop passes when sweeps 25 to 29 all stay at
+or below a tenth of sweep 0's RMS.
 
 Cause
 -----
@@ -186,15 +186,59 @@ place of the recommended ones::
 ``model/learning.py --settings tests/cases/learning_wrong_sign.txt`` prints the same line and exits
 with 1.
 
-RTL
----
+Bench case
+----------
 
-We generated a 30-sweep case from the workload plant with the recommended settings (L 1,024, 30,720
-lane and DAC lines) and ran the top-level testbench on it (``+test=sched``), built with Verilator
-5.046 and a behavioural stand-in for the clock gate cell. It gives BENCH PASS: the DAC words of all
-30 sweeps and the final tables match the model bit for bit, so the RTL's loop follows the curve
-above. A flipped bit in drive cycle 500 of sweep 29 gives BENCH FAIL there. The run took 2.3 s, and
-the case is not part of the bench yet.
+The bench case ``converge`` runs the recommended settings in the RTL. ``model/gen_cases.py`` writes
+it into ``tests/cases/converge``: the workload case's plant, seed and gain errors, L 1,024, 30 sweeps,
+taps −32767, 32767, 0, γ 32767, α 0x827D and a 0 (30,720 lane and DAC lines). A test in
+``model/test_model.py`` holds these settings to the rule above. The case's lane words come from the
+model's closed loop, so the RMS of its error points by sweep is the Recommended column of the table.
+``python3 model/gen_cases.py --check`` replays the case through the model, then fails it unless the
+RMS of its last sweep is at most a tenth of its first, and prints::
+
+   converge         PASS
+       RMS by sweep 6619 6619 6216 5614 4941 4264 3609 3030 2527 2146 1734 1428 1168 1012 878 655 603 600 386 453 336 192 295 211 111 208 272 76 214 189
+
+The bench runs it as ``+test=sched +case=converge``, the tenth run of ``design.json``'s bench list.
+We ran ``make bench THREADS=3`` (the sign-off's lock, design, bench, coverage and mutants checks)
+twice on the same sources, once without that run and once with it. With it the run ends BENCH PASS: the DAC words of all 30 sweeps and the final tables match the model bit for
+bit, so the RTL's loop follows the curve. Verilator reports ``walltime 2.359 s`` for the run. In both
+sign-off runs the bench, coverage and mutants checks passed, and the verdict was SIGNOFF PARTIAL
+because the other groups were left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without ``converge``
+     - With ``converge``
+   * - Bench runs
+     - 9
+     - 10
+   * - All runs once (rtl_simulation_s)
+     - 11.98 s
+     - 14.00 s
+   * - Bench check (Verilator build included)
+     - 423.3 s
+     - 421.5 s
+   * - Coverage check
+     - 421.4 s, 100% of lines, 98.9% of branches
+     - 423.3 s, the same
+   * - Mutants check
+     - 761.1 s, 29 of 30 and 19 of 20 caught
+     - 786.4 s, the same survivors
+
+The mutants check took 25 s longer (3%) on a shared machine. With bit 0 of drive cycle 500 of
+sweep 29 flipped in a copy of the case's ``dac.hex`` the run ends::
+
+   BENCH FAIL sweep 29 drive cycle 500: dac_data 0xfe58fe54fe50fe4d, expected 0xfe58fe54fe50fe4c
+
+The settling check was seen to fail on the wrong-signed γ. ``test_wrong_sign_case_does_not_settle``
+in ``model/test_model.py`` (part of ``make model-check``) generates the case with the writes of
+``tests/cases/learning_wrong_sign.txt`` on top into a scratch folder. Its replay matches, and the
+check fails it with ``sweep 29 RMS 31447 is above a tenth of sweep 0's 6619``.
 
 Not checked: plants with a delay between drive and sample, a base profile that is not a straight
-line, and register writes of γ or α while the loop runs.
+line, register writes of γ or α while the loop runs, and the case at other sweep lengths. The case
+has not run on a netlist, where it adds 30 sweeps to each of the sign-off's gate-level runs.

@@ -232,8 +232,11 @@ Known weaknesses, found by the bench and by reading the design:
   recommended settings (a backward-difference filter, γ and α from the tuning slope), the reference
   model's loop on the workload plant stays below a tenth of its first sweep's RMS phase error from
   sweep 15 (189 against 6,619 phase LSBs at sweep 29, run record "Learning loop convergence"), and
-  `make model-check` fails when it does not. No bench case runs those settings yet. The register
-  ranges cap the loop gain at a quarter of the tuning slope times L/1024.
+  `make model-check` fails when it does not. The bench case `converge` runs those settings on the
+  workload plant for 30 sweeps, and in `make bench` the RTL matched the model bit for bit in a run
+  of 2.4 s. `make model-check` fails the case unless the RMS of its last sweep is at most a tenth of
+  its first (same record). The register ranges cap the loop gain at a quarter of the tuning slope
+  times L/1024.
 - The cell count is 56% over the plan's 37,000, mostly in the demodulator's multipliers, the
   update's addend buffer and the flip-flop elastic buffers (run record "First synthesis and the filter size").
 - Timing-driven global placement takes about 20 minutes on 8 threads (1,207 s in release 1.0). CI
