@@ -270,16 +270,16 @@ $(BUILD)/11_route_drt.odb: $(BUILD)/10_groute.odb flow/detail_route.tcl $(SETTIN
 $(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl flow/reroute.tcl $(SETTINGS) $(BACK_END)
 	$(call run_stage,11_antenna,$(RUN_OPENROAD) flow/antenna.tcl)
 
-# Two ECO rounds, each on parasitics extracted in a session of its own, then the routed timing
-# report on the result. A round that stops on DRT-1231 runs again, up to three times, with the cells
-# that it named freed (flow/reroute.tcl). A round whose routing ends with violations routes their
-# nets and their neighbours again, and stops if any remain.
+# Two ECO rounds and a sizing round, each on parasitics extracted in a session of its own, then the
+# routed timing report on the result. A round that stops on DRT-1231 runs again, up to three times,
+# with the cells that it named freed (flow/reroute.tcl). A round whose routing ends with violations
+# routes their nets and their neighbours again, and stops if any remain.
 define eco_round
 	@rm -f $(BUILD)/12_eco_$(1)_no_access.txt
 	@echo "== 12_eco_$(1)"
 	@for attempt in 1 2 3 4; do \
 		cells="$$(cat $(BUILD)/12_eco_$(1)_no_access.txt 2>/dev/null | tr '\n' ' ')"; \
-		if /usr/bin/time -f "12_eco_$(1) %e s %M kB" -a -o $(BUILD)/times.txt env ECO_ROUND=$(1) ECO_DB=$(2) \
+		if /usr/bin/time -f "12_eco_$(1) %e s %M kB" -a -o $(BUILD)/times.txt env $(4) ECO_ROUND=$(1) ECO_DB=$(2) \
 			ECO_SPEF=$(BUILD)/12_eco_$(1) ECO_OUT=$(3) ECO_NO_ACCESS="$$cells" $(RUN_OPENROAD) flow/eco.tcl \
 			> $(BUILD)/12_eco_$(1).log 2>&1; then exit 0; fi; \
 		if ! grep -q "stopped on DRT-1231 at" $(BUILD)/12_eco_$(1).log; then tail -30 $(BUILD)/12_eco_$(1).log; exit 1; fi; \
@@ -293,10 +293,15 @@ $(BUILD)/12_eco_1.odb: $(BUILD)/11_route.odb $(ECO_DEPS)
 	$(call eco_round,0,$<,$@)
 	@grep -E "^ECO" $(BUILD)/12_eco_0.log
 
-$(BUILD)/12_eco.odb: $(BUILD)/12_eco_1.odb $(ECO_DEPS)
+$(BUILD)/12_eco_2.odb: $(BUILD)/12_eco_1.odb $(ECO_DEPS)
 	$(call run_stage,12_extract_1,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_1 $(RUN_OPENROAD) flow/extract.tcl)
 	$(call eco_round,1,$<,$@)
 	@grep -E "^ECO" $(BUILD)/12_eco_1.log
+
+$(BUILD)/12_eco.odb: $(BUILD)/12_eco_2.odb $(ECO_DEPS)
+	$(call run_stage,12_extract_2,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_2 $(RUN_OPENROAD) flow/extract.tcl)
+	$(call eco_round,2,$<,$@,ECO_SIZING=1)
+	@grep -E "^ECO" $(BUILD)/12_eco_2.log
 	$(call run_stage,12_timing,env CORRELATE_DB=$@ CORRELATE_OUT=$(BUILD)/12_timing $(RUN_OPENROAD) flow/correlate.tcl)
 	@grep -E "^corner" $(BUILD)/12_timing.log
 

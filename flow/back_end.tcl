@@ -72,9 +72,10 @@ set eco_macro_margin 10.0
 # Filler cells, widest first
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# ECO on the routed database (two rounds, the Makefile's 12_eco targets): the hold margin of its
-# repair, and the largest move in sites and rows of a new cell at legalization. Diodes at the SRAMs' pins found
-# no place within the placer's default of 500 sites and 100 rows (DPL-0036).
+# ECO on the routed database (two repair rounds and a sizing round, the Makefile's 12_eco targets):
+# the hold margin of its repair, and the largest move in sites and rows of a new cell at
+# legalization. Diodes at the SRAMs' pins found no place within the placer's default of 500 sites
+# and 100 rows (DPL-0036).
 set eco_hold_margin 0.02
 
 # Clock edits in the ECO round at the slow corner, with the late derate: leaves with a sink slower

@@ -53,6 +53,12 @@ proc summary {label} {
 # so that only new and resized cells move (locking before repair left resized cells overlapping,
 # 431 of them, and DRT-0206), and only nets whose pins changed or moved lose their wires. The
 # clock nets keep theirs unless a sink on them was resized.
+
+# The last round only sizes cells up. Buffers that a round inserts are routed after its extraction,
+# so no repair sees them, and the nets that new cells split can detour round the SRAM rows: a full
+# third round ended at -3.257 ns against -2.608 ns, a sizing round at +0.053 ns (run eco-3).
+set sizing_only [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
+
 lassign [summary "round $round, before"] worst misses
 set violations [check_antennas -report_file ${prefix}_antenna_before.rpt]
 puts "ECO round $round: $violations antenna nets on the routed input"
@@ -67,9 +73,25 @@ set masters [inst_masters]
 # Slow leaves stepped up, ahead of repair. Port registers keep their leaves: with leaves of their
 # own from mids up to 600 um away (hang_port_registers), the routed branches put them 1.2 ns late
 # (closure-1).
-set clock_edits [upsize_slow_leaves $leaf_slew_limit]
+set clock_edits 0
+if {!$sizing_only} { set clock_edits [upsize_slow_leaves $leaf_slew_limit] }
 
-if {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
+if {$sizing_only} {
+    if {$worst < 0} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+            -skip_buffer_removal -skip_size_down
+        set locked [lock_unchanged $masters]
+        puts "ECO round $round: [free_no_access $free_cells] cells freed after DRT-1231, [pad_moving] cells padded"
+        legalize -max_displacement $eco_displacement
+        unlock $locked
+        check_placement -verbose
+        summary "round $round, sized on the extracted parasitics"
+        puts "ECO round $round: [destroy_touched $before] nets touched by sizing"
+        global_route -end_incremental -allow_congestion
+        route_eco ${prefix}_drc.rpt $stage_log $no_access
+    }
+    puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
+} elseif {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
