@@ -369,3 +369,33 @@ parasitics. Each run has a record in this folder.
      - 0 read by the check, against the router's 6 met1 shorts
      - not read
      - eco-route-1
+   * - eco-3-full
+     - 88f7389, a third full ECO round on eco-2's result, 7 threads
+     - the round and the routed timing report
+     - −3.257
+     - not read
+     - +0.273 (ss), +0.030 (ff) (extracted)
+     - (rc-3's)
+     - 0 (router)
+     - not read
+     - eco-sizing-1
+   * - eco-3
+     - 88f7389 with a sizing-only third round on eco-2's result, 7 threads
+     - the round and the routed timing report
+     - +0.053
+     - 0
+     - +0.222 (ss), 0.000 (ff) (extracted)
+     - (rc-3's)
+     - 0 (router)
+     - not read
+     - eco-sizing-1
+   * - eco-3b
+     - f844f21's sizing round on eco-2's result, 4 threads
+     - the round and the routed timing report
+     - +0.053
+     - 0
+     - +0.222 (ss), 0.000 (ff) (extracted)
+     - (rc-3's)
+     - 0 (router)
+     - not read
+     - eco-sizing-1
