@@ -240,5 +240,8 @@ in ``model/test_model.py`` (part of ``make model-check``) generates the case wit
 check fails it with ``sweep 29 RMS 31447 is above a tenth of sweep 0's 6619``.
 
 Not checked: plants with a delay between drive and sample, a base profile that is not a straight
-line, register writes of γ or α while the loop runs, and the case at other sweep lengths. The case
-has not run on a netlist, where it adds 30 sweeps to each of the sign-off's gate-level runs.
+line, register writes of γ or α while the loop runs, and the case at other sweep lengths.
+
+On a netlist the case was run once by hand: the sign-off's gate-level bench of release 1.0's final
+netlist (run rc-3), from a random start at seed 1, ended BENCH PASS after 102.6 s, against 18 to
+92 s for that bench's other runs.

@@ -55,11 +55,12 @@ outline that 45% starting utilization gives for the frozen netlist is now fixed:
 | Core | (10.12, 10.88) to (3,139.04, 2,091.68) um, 3,128.92 x 2,080.80 um |
 | Utilization at the floorplan | 45.00% (cells after scan 601,482 um², SRAMs 2,276,308 um²) |
 
-A later RTL change needs a reason from a report, a review or a failing test, and names it. The one
-change since, to the SRAM model's assertion, leaves the netlist's cells unchanged. The same fix to
-the top level's write-after-read assertion lets the bench start from random values, but it changed
-the synthesized netlist by 27 cells, and that placement overflowed global routing ten times over;
-it is not in release 1.0, and the random-start run is an open miss (run record "RTL freeze").
+A later RTL change needs a reason from a report, a review or a failing test, and names it. Two
+changes since touch only assertions, and the synthesized netlist stays the frozen one byte for byte
+(run record "RTL freeze"). The SRAM model's same-word check and the top level's write-after-read
+check wait for the first core edge in reset, so the bench can start from random values (`make
+random-start`). The top level's check does so in simulation alone, because its first form changed
+the synthesized netlist by 27 cells.
 
 ## Targets and results
 
@@ -147,7 +148,7 @@ seconds on a quiet machine.
 | `make cts` | clock trees and repair (`flow/cts.tcl`) |
 | `make global_route` | global routing with 20 extra iterations against overflow, then antenna jumpers on the guides (repair waits for the ECO round's extracted parasitics) |
 | `make detail_route` | detailed routing on met1 to met4 (`flow/detail_route.tcl`), which stops on any violation in the router's report; `flow/antenna.tcl` runs no diode round in the release flow |
-| `make eco` | two ECO rounds on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only (a site clear of their neighbours), incremental routing of the nets that changed, then one antenna diode at each failing pin (`flow/diodes.tcl`) and those nets routed again; each routing reads the router's report, routes the nets that it names and their neighbours again where it lists violations, and stops if any remain (`flow/reroute.tcl`); a round that stops on DRT-1231 runs again with the named cells moved; then the routed timing report (`flow/correlate.tcl`) |
+| `make eco` | two ECO rounds and a sizing round on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only (a site clear of their neighbours), incremental routing of the nets that changed, then one antenna diode at each failing pin (`flow/diodes.tcl`) and those nets routed again; each routing reads the router's report, routes the nets that it names and their neighbours again where it lists violations, and stops if any remain (`flow/reroute.tcl`); a round that stops on DRT-1231 runs again with the named cells moved; the sizing round repairs setup by sizing cells up only and routes again the nets whose pins moved (record eco-sizing-1); then the routed timing report (`flow/correlate.tcl`) |
 | `make finish gds` | filler, the final database, DEF and netlist, then the GDS |
 | `make signoff` | every stage to GDS, `signoff run signoff/marlin_sle.toml` in func and shift at every corner, then the own checks |
 | `make handoff` | the hand-off views from the final database and their check (doc/integration.rst, "Hand-off views") |
@@ -209,8 +210,6 @@ run. In short:
 - Antennas: 111 nets in release 1.0, 814 on closure-2 (side-area ratios on long met3 and met4
   runs). The pins that are left need ten diodes or more; a buffer beside each was tried (run
   antenna-2) but could not be judged.
-- The random-start bench run fails on the frozen RTL's assertion; the fix is recorded and waits for
-  routing margin.
 
 Known weaknesses, found by the bench and by reading the design:
 
@@ -224,9 +223,9 @@ Known weaknesses, found by the bench and by reading the design:
   by reading, not proved.
 - The four-state reset check now fails when a lane reset is never applied (`make four-state` runs
   that case). It still checks only that no control output is unknown, not the values.
-- The bench runs from zeros and the mutants from all ones. `make random-start` runs it from random
-  start values and stops 6 ns in on the correction-order assertion in `marlin_sle.sv`, which, like
-  the SRAM model's assertion before it was fixed, is armed before reset has acted.
+- The bench runs from zeros and the mutants from all ones. `make random-start` runs the resets and
+  workload cases from random start values at one seed (seeds 1 and 4 were run by hand), not the
+  whole bench.
 - The bench cases' update settings (a smoothing filter) do not make the learning loop converge,
   because the error points are phase while the drive sets the phase step. With the specification's
   recommended settings (a backward-difference filter, γ and α from the tuning slope), the reference
