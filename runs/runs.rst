@@ -399,3 +399,33 @@ parasitics. Each run has a record in this folder.
      - 0 (router)
      - not read
      - eco-sizing-1
+   * - rc-5
+     - 65a04c1, clean clone, 8 threads, ``make signoff`` and ``make handoff``
+     - sign-off (SIGNOFF OPEN) and hand-off
+     - −2.608
+     - not read
+     - +0.223 (ss), +0.0003 (ff) (flow's extraction)
+     - 88
+     - 0 (router), DRC clean
+     - 754,103 (final)
+     - rc-6
+   * - rc-6
+     - f844f21, clean clone, 8 threads, ``make signoff`` and ``make handoff`` (release 1.1)
+     - sign-off (SIGNOFF FAIL on the stale slack row alone) and hand-off
+     - +0.012
+     - 0
+     - +0.298 (ss), +0.004 (ff)
+     - 109
+     - 0 (router), DRC clean
+     - 753,813 (final)
+     - rc-6
+   * - rc-6-recheck
+     - 0f576d6's sign-off configuration and pending rows on rc-6's build, ``signoff run --record``
+     - sign-off
+     - +0.012
+     - 0
+     - +0.298 (ss), +0.004 (ff)
+     - (rc-6's)
+     - (rc-6's)
+     - 753,813 (final)
+     - rc-6

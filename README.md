@@ -7,41 +7,31 @@ learns a correction profile from sweep to sweep and drives the tuning DAC with f
 16-bit samples per core cycle. It is one flat block, `marlin_sle`, in sky130 (sky130_fd_sc_hd and
 eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 
-![Routed layout of release 1.0](runs/route.png)
+![Routed layout of release 1.1](runs/rc-6/route.png)
 
-**Release 1.0 is commit fa5edb2**, built by run rc-3: one `make signoff` on a clean clone with an
-empty build folder, then `make handoff` (record "Release 1.0, run rc-3"). The figures in this README
-come from that run unless a row names another. The commits after fa5edb2 up to ffba493 change
-records, documents, pending rows and analysis scripts that no build target runs; from c36f917 on
-they change the routing stages, which are not yet in a release (below).
+**Release 1.1 is commit f844f21**, built by run rc-6: one `make signoff` on a clean clone with an
+empty build folder, then `make handoff` (record "Release 1.1, run rc-6"). The figures in this README
+come from that run unless a row names another. The commits after f844f21 change records,
+documents and pending rows, which no build stage reads.
 
-The design is **not signed off**. Sign-off on release 1.0 reads SIGNOFF OPEN: 24 checks pass, DRC
-and LVS among them, and hold is met at every corner, but four checks are open, each in
-`signoff/pending` with its figure: setup −5.951 ns at ss on 110 endpoints, 885 slew and 31
-capacitance misses, 111 antenna nets, and three port registers up to 0.996 ns from the mean core_clk
-arrival. The core clock tree misses its insertion and skew targets. The flow's router also left
-6 shorts on met1 between one net and u_err0's footprint, which the sign-off does not see (Open
-items). The picture shows release 1.0's routed layout with the core_clk tree drawn over the cells.
+The design is **not signed off**, but setup and hold are now met at every corner in both modes at
+sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC and LVS
+among them. Three checks stay open, each in `signoff/pending` with its figure: 625 slew and 23
+capacitance misses, 137 antenna nets, and three port registers up to 0.873 ns from the mean core_clk
+arrival with one clock pin at 184 ps at tt. The core clock tree misses its insertion and skew
+targets at ss. Run rc-6's own `make signoff` read SIGNOFF FAIL, on one item only: the pending row
+for slack, under which nothing failed any more, had to be removed. With the row removed (commit
+0f576d6), `signoff run` on the same build read SIGNOFF OPEN, with 25 checks passed (run
+rc-6-recheck).
 
-The flow has changed since release 1.0 in its routing stages, and no release has been built from it
-yet (record eco-route-1). The shorts came from the ECO round's slow-net step: incremental global
-routing keeps a net's guides while its pins stay in their gcells, so the router routed net21856
-again inside guides that crossed u_err0. Detailed routing and every ECO routing now stop on any
-violation in the router's report. The ECO rounds give fresh global routes (loads off for one
-incremental pass, back on for the next) to the nets that still miss their slew limit, to every net
-whose guides cross an SRAM and to the nets that a violation names, and their global routing
-reserves less of each layer on the routed database. Run eco-2 took that ECO stage (commit 1ed9ffd)
-from release 1.0's detailed routing to −2.608 ns of setup at ss on 5 endpoints (TNS −4.35 ns),
-+0.3 ps of hold at ff, 601 slew misses, 130 antenna nets and no routing violation, on the flow's
-extraction; release 1.0's ECO ended at −5.951 ns on 110 endpoints. Release candidate rc-4, at the
-intermediate commit c36f917, was stopped in its first ECO round after run pre-1 had shown that this
-commit's flow stops there on 3 shorts across u_err0.
-
-The best timing so far is still run closure-2 (sign-off run signoff-3: setup −0.334 ns on 6
-endpoints, 416 slew misses, 814 antenna nets), built in steps over several commits. The release's
-ECO rounds put one antenna diode at each failing pin and route those nets again; that takes the
-antenna nets from 814 to 111, but the rounds' rerouted nets detour round SRAM row R2, and setup
-falls from −0.061 ns after round 0's repair to −5.951 ns at the end (Open items).
+The ECO stage now ends with a sizing round (record eco-sizing-1). Cells that a repair round adds are
+routed after that round's extraction, so no repair sees the nets that they finally drive, and a net
+that a round splits can be routed round SRAM row R2. The sizing round sizes cells up on the
+parasitics of the second round's routing, adds none, and routes again only the 15 nets whose pins
+moved. In rc-6 it took setup at ss from −3.532 ns to +0.012 ns. Routing stops on any violation in
+the router's report, and every routing of rc-6 ended with none (record eco-route-1), so the router
+reports no short in release 1.1. Release 1.0 (commit fa5edb2, run rc-3) has 6 met1 shorts with
+u_err0 and must not be used.
 
 ## RTL freeze
 
@@ -65,41 +55,40 @@ the synthesized netlist by 27 cells.
 ## Targets and results
 
 Figures name the run that made them; the runs are in `runs/runs.rst` and their records beside it.
-Run rc-3 is release 1.0 (commit fa5edb2, clean clone, 8 threads); its sign-off is the `signoff run`
-inside its `make signoff`, and its own checks ran there too. The column "Best so far" gives a
-better figure from another run where there is one: closure-2 is closure-1's routed design after
-the ECO stage of commit 07fddc5, and signoff-3 is `signoff run` on it. Figures that rest on the
-SRAM's typical-only Liberty view (paths through SRAM pins, power, IR drop) are estimates.
+Run rc-6 is release 1.1 (commit f844f21, clean clone, 8 threads); its sign-off is the `signoff run`
+inside its `make signoff`, and its own checks ran there too. The column "Before" gives release 1.0
+(run rc-3) or a better figure from another run. Figures that rest on the SRAM's typical-only Liberty
+view (paths through SRAM pins, power, IR drop) are estimates.
 
-| Target | Limit | Release 1.0 (run rc-3) | Best so far |
+| Target | Limit | Release 1.1 (run rc-6) | Before |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | −5.951 ns, 110 endpoints, TNS −155.5 ns (fails); −0.553 ns at tt; shift mode +0.241 ns | −0.334 ns, 6 endpoints (signoff-3); −2.608 ns, 5 endpoints, TNS −4.35 ns on the flow's extraction after the ECO stage of 1ed9ffd (eco-2, not signed off) |
-| Hold at every corner | ≥ 0 | +0.257 ns at ss, +0.062 ns at tt, +0.021 ns at ff; the same in shift | |
-| Flow against sign-off | within about 5% | flow's −5.951 ns equals sign-off's | slack equal at the 20 worst setup and hold endpoints (correlation on route-1) |
-| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.708 ns, 2.002 ns on the extracted final database (fails; 1.757 ns and 0.704 ns at ff, fails); mean arrival 3.439 ns and skew 1.871 ns at sign-off | at the tree stage on placement parasitics 3.957 ns, 0.965 ns (rc-3's tree database, check run by hand; record reach-1) |
-| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.954 ns, 0.349 ns worst (lane3) | |
-| Port registers from the mean arrival | ≤ 500 ps | 0.996 ns at ss, 3 of 90 over (fails) | 0.925 ns (rc-2) |
-| Clock-pin slew at tt | ≤ 150 ps | 185 ps at one pin (fails) | 138 ps (signoff-3) |
-| Global routing | no overflow | 88 overflows (fails) | |
-| Detailed routing | no violation | 0 after detailed routing; 6 met1 shorts with u_err0's footprint after the last ECO round (fails; not seen by the sign-off) | 0 (closure-2); 0 after the ECO stage of 1ed9ffd, which now stops on any (eco-2) |
-| Slew and capacitance | Liberty and SDC limits | 885 slew and 31 capacitance misses at ss (fails) | 416 and 12 (signoff-3) |
-| Antenna rules | no violation | 111 nets (fails) | 110 (rc-2) |
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | +0.012 ns (u_regport/req_addr[0] to rdata_hold_q[12]); +2.651 ns at tt, +3.701 ns at ff; shift mode +0.439 ns at ss | −5.951 ns on 110 endpoints (rc-3); −0.334 ns (signoff-3) |
+| Hold at every corner | ≥ 0 | +0.298 ns at ss, +0.090 ns at tt, +0.004 ns at ff; the same in shift | +0.021 ns at ff (rc-3) |
+| Flow against sign-off | within about 5% | flow's +0.012 ns and +0.004 ns equal sign-off's | |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.570 ns, 1.871 ns on the extracted final database (fails; 1.721 ns and 0.670 ns at ff); mean arrival 3.413 ns and skew 1.765 ns at sign-off | 4.708 ns, 2.002 ns (rc-3); 3.957 ns, 0.965 ns at the tree stage on placement parasitics (record reach-1) |
+| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.977 ns, 0.355 ns worst (lane3) | 1.954 ns, 0.349 ns (rc-3) |
+| Port registers from the mean arrival | ≤ 500 ps | 0.873 ns at ss, 3 of 90 over (fails); passes at tt and ff | 0.996 ns (rc-3) |
+| Clock-pin slew at tt | ≤ 150 ps | 184 ps at one pin (fails) | 138 ps (signoff-3) |
+| Global routing | no overflow | 109 overflows (fails) | 88 (rc-3) |
+| Detailed routing | no violation | 0 after detailed routing and after every ECO routing | 6 met1 shorts with u_err0 after the last ECO round (rc-3) |
+| Slew and capacitance | Liberty and SDC limits | 625 slew and 23 capacitance misses at ss (fails) | 885 and 31 (rc-3); 416 and 12 (signoff-3) |
+| Antenna rules | no violation | 137 nets (fails) | 111 (rc-3) |
 | DRC and LVS of the GDS | clean | clean, SRAMs read as black boxes | |
 | Scan shift through all 13 chains | every chain | 13 of 13 chains, 9,791 flip-flops, on the final netlist | |
-| Gray pointer buses between clocks | spread within 1 ns | 0.895 ns worst (lane1 read, ss) | |
+| Gray pointer buses between clocks | spread within 1 ns | 0.905 ns worst (lane1 read, ss) | 0.895 ns (rc-3) |
 | No control output unknown after reset | none | none; fails as it must when cfg or a lane reset is never applied | |
-| Bench from random start values | passes | fails 6 ns in on the frozen RTL's assertion (open, pending row random_start) | |
+| Bench from random start values | passes | passes at seed 1 (resets and workload) | fails 6 ns in (rc-3) |
 | Trigger to first drive word | ≤ 9 cycles | 8 | |
 | Update span | ≤ 1,024 cycles | 1,024 | |
 | Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | |
 | Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | |
-| Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | 189 against 6,619 phase LSBs in the reference model with the recommended settings (run learning, not part of the release run) | |
+| Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | 189 against 6,619 phase LSBs (bench case converge, which the RTL and both netlists match bit for bit) | |
 | Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` (run mutants) | |
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | |
-| Final utilization | reported | 47.39% (69,189 cells of 754,726 um² and the SRAMs) | |
-| Power and IR drop | drop ≤ 3% | 174.0 mW (estimate), 0.57% | |
-| CI time | 20 minutes | 12 minutes 1 second on a clean clone of 1ed9ffd, with an empty HOME and 15 threads of ECO runs beside it | 9 minutes 24 seconds (a6b41b1, quiet machine) |
+| Final utilization | reported | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.39% (rc-3) |
+| Power and IR drop | drop ≤ 3% | 173.2 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
+| CI time | 20 minutes | 10 minutes 40 seconds on a clean clone of 00cc0fd, with an empty HOME and a sign-off run beside it | 9 minutes 24 seconds (a6b41b1, quiet machine) |
 
 ## Layout of the repository
 
@@ -135,10 +124,10 @@ the floorplan, outline and scan checks with their failing cases, the routing-rep
 test-route-check`: it must reject release 1.0's last ECO report with its 6 shorts and a missing
 report, and pass an empty one), then `signoff run --early` on the placed database. CI places without
 timing drive (`CI_PLACEMENT=fast`), since none of its checks depends on it; the release flow places
-timing-driven. `.ci/run` installs what is missing and calls it. A clean clone of commit 1ed9ffd
-passed it in 12 minutes 1 second at 6 threads for each half, with an empty HOME, while two ECO
-runs of 7 and 8 threads shared the machine; a clean clone of a6b41b1 had passed in 9 minutes 24
-seconds on a quiet machine.
+timing-driven. `.ci/run` installs what is missing and calls it. A clean clone of commit 00cc0fd
+passed it in 10 minutes 40 seconds at 6 threads for each half, with an empty HOME, while a sign-off
+run shared the machine; a clean clone of a6b41b1 had passed in 9 minutes 24 seconds on a quiet
+machine.
 
 ## Flow
 
@@ -172,44 +161,38 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 `signoff/pending` lists every check that the last sign-off run left open, each with its figure and
 run. In short:
 
-- Release 1.0 is not signed off (record "Release 1.0, run rc-3"). Its first ECO round repaired
-  setup to −0.061 ns, and after that round's routing and antenna pass round 1 found −29.632 ns;
-  round 1 repaired to −7.420 ns and ended at −5.951 ns. The rerouted nets detour round SRAM row R2
-  (runs split-1 and eco-route-1). The flow at commit 1ed9ffd routes those nets afresh and reserves
-  less in the ECO's global routing: from the same detailed routing, run eco-2 found −14.374 ns
-  after round 0, repaired to −0.529 ns in round 1 and ended at −2.608 ns on 5 endpoints. Its worst
-  path runs through a clkbuf_1 that round 1's repair added and whose net no later repair saw
-  (0.494 pF at 9.0 ns of slew); its hold margin at ff is 0.3 ps, and 130 nets break an antenna
-  rule. A release from this flow is the next step.
-- Routing shorts: release 1.0's layout has 6 met1 shorts between net21856 and u_err0's macro,
-  inside the SRAM's south-west corner (x 948.7 to 981.5 um, y 784.0 to 830.2 um); one of them lies
-  on the macro's drawn met1 in the kit's GDS. The layout must not be used. The flow now stops on any
-  violation in the router's report (`make test-route-check` shows the check rejecting release 1.0's
-  report). The sign-off's routing check read 0 shorts on release 1.0 and its DRC reads the SRAM as
-  a black box, so the flow's stop stands in for it (pending row routing_macro_shorts, a 'tool:'
-  row).
-- Detours across SRAM row R2: 210 nets in release 1.0 carry more than 1 mm of wire beyond what
-  their pins need (`flow/net_detours.py`; up to 9 mm for pins 425 um apart). Global placement
-  puts 192 nets straight across the row (`flow/row_crossings.py`), whose routes must go round
-  through the column gaps, and global routing already gives 80 nets guides that reach more than
-  1 mm beyond their pins (`flow/guide_detours.py`). The slew misses, the setup misses and the antenna ratios come from
-  these nets. Three cures were tried to global routing and not adopted (records reach-1 and
-  update-1): u_unwrap in a fence of its own within the core clock's reach (142 crossings, but
-  1,214 overflows at the c1 to c2 gap, and 108 with that gap widened to 90 um, with setup 1.5 ns
-  worse); and the update held in channel B (42 crossings, 62,970 overflows, since its nets to
-  channel A's units then all cross the row). The update's cells have to be split between the
-  channels by their connections.
-- Global routing: 88 overflows in release 1.0, most at channel B's mouth beside the front end's
-  fence and at the north mouth of the c1 to c2 gap.
-- Core clock tree: 4.708 ns insertion and 2.002 ns skew at ss on release 1.0's extracted final
-  database, against 3.957 ns and 0.965 ns at the tree stage; the trunks are routed round the
-  SRAMs on met3 and met4, and stages at the bends do not help (record tree-5). u_unwrap lies
+- Release 1.1 is not signed off (record "Release 1.1, run rc-6"). Timing is met, with 12 ps of
+  setup at ss and 4 ps of hold at ff, both on the SRAM's typical-only view, so neither margin covers
+  that view's error.
+- Detours across SRAM row R2: 128 nets in release 1.1 carry more than 1 mm of wire beyond what
+  their pins need (`flow/net_detours.py`, runs/rc-6/detours.txt; up to 4.7 mm for pins 433 um
+  apart), against 210 in release 1.0. Global placement puts 192 nets straight across the row
+  (`flow/row_crossings.py`), whose routes must go round through the column gaps. The slew and
+  capacitance misses and most antenna ratios come from these nets. Three cures were tried to
+  global routing and not adopted (records reach-1 and update-1): u_unwrap in a fence of its own
+  within the core clock's reach (142 crossings, but 1,214 overflows at the c1 to c2 gap, and 108
+  with that gap widened to 90 um, with setup 1.5 ns worse); and the update held in channel B (42
+  crossings, 62,970 overflows, since its nets to channel A's units then all cross the row). The
+  update's cells have to be split between the channels by their connections.
+- Global routing: 109 overflows in release 1.1 (88 in release 1.0), most at channel B's mouth
+  beside the front end's fence and at the north mouth of the c1 to c2 gap.
+- Core clock tree: 4.570 ns insertion and 1.871 ns skew at ss on release 1.1's extracted final
+  database, against 3.957 ns and 0.965 ns at release 1.0's tree stage; the trunks are routed round
+  the SRAMs on met3 and met4, and stages at the bends do not help (record tree-5). u_unwrap lies
   beyond the 3.6 mm reach from the core clock pin (390 cells in release 1.0's placement,
   `flow/reach_count.py`). Three port registers sit more than 500 ps from the mean; giving them
   leaves of their own from mids up to 600 um away made them later.
-- Antennas: 111 nets in release 1.0, 814 on closure-2 (side-area ratios on long met3 and met4
-  runs). The pins that are left need ten diodes or more; a buffer beside each was tried (run
-  antenna-2) but could not be judged.
+- Antennas: 137 nets in release 1.1, 148 of their 155 failing pins and layers on met3 and met4,
+  20 of the pins SRAM inputs. The pins that are left need ten diodes or more; a buffer beside each
+  was tried (run antenna-2) but could not be judged.
+- Sign-off's routing check does not see shorts with an SRAM's obstruction: it read 0 on release
+  1.0's database, whose router report lists 6 met1 shorts with u_err0, again with signoff 1.6d
+  (run routing-retry-1), and its DRC reads the SRAM as a black box. The flow's stop on any
+  violation in the router's report stands in for it (`make test-route-check` shows the check
+  rejecting release 1.0's report; pending row routing_macro_shorts, a 'tool:' row).
+- Repeatability: rc-6's clock tree stage gave a different database from rc-5's and rc-3's, from the
+  same placement and unchanged settings (one more instance mirrored at legalization), and global
+  routing then had 109 overflows against 88. The cause was not found.
 
 Known weaknesses, found by the bench and by reading the design:
 
