@@ -106,8 +106,8 @@ antenna, clocks and electrical are open.
      - 69,189 cells, 4.41 m of wire
 
 The worst setup path is the register port's table read, from req_addr[0] through u_regs' read
-multiplexer into rdata_hold_q[12], inside the front end; no path through a detoured net is among the
-worst now. The clock figures are in runs/rc-6/clock_tree.txt, the congestion report in
+multiplexer into rdata_hold_q[12], inside the front end. No net on it carries more than 246 fF, so
+it runs through no detoured net. The clock figures are in runs/rc-6/clock_tree.txt, the congestion report in
 runs/rc-6/groute_congestion.txt and the detours in runs/rc-6/detours.txt (128 nets with more than
 1 mm of extra wire, 3,891 mm of wire in all, against 210 and 4,170 mm in rc-3).
 
