@@ -88,7 +88,7 @@ view (paths through SRAM pins, power, IR drop) are estimates.
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | |
 | Final utilization | reported | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.39% (rc-3) |
 | Power and IR drop | drop ≤ 3% | 173.2 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
-| CI time | 20 minutes | 10 minutes 40 seconds on a clean clone of 00cc0fd, with an empty HOME and a sign-off run beside it | 9 minutes 24 seconds (a6b41b1, quiet machine) |
+| CI time | 20 minutes | 9 minutes 21 seconds on a clean clone of cac9238, with an empty HOME on a quiet machine; 10 minutes 40 seconds (00cc0fd) with a sign-off run beside it | 9 minutes 24 seconds (a6b41b1, quiet machine) |
 
 ## Layout of the repository
 
@@ -124,10 +124,9 @@ the floorplan, outline and scan checks with their failing cases, the routing-rep
 test-route-check`: it must reject release 1.0's last ECO report with its 6 shorts and a missing
 report, and pass an empty one), then `signoff run --early` on the placed database. CI places without
 timing drive (`CI_PLACEMENT=fast`), since none of its checks depends on it; the release flow places
-timing-driven. `.ci/run` installs what is missing and calls it. A clean clone of commit 00cc0fd
-passed it in 10 minutes 40 seconds at 6 threads for each half, with an empty HOME, while a sign-off
-run shared the machine; a clean clone of a6b41b1 had passed in 9 minutes 24 seconds on a quiet
-machine.
+timing-driven. `.ci/run` installs what is missing and calls it. A clean clone of commit cac9238
+passed it in 9 minutes 21 seconds at 6 threads for each half, with an empty HOME, on a quiet
+machine, and one of 00cc0fd in 10 minutes 40 seconds while a sign-off run shared the machine.
 
 ## Flow
 
