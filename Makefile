@@ -270,9 +270,9 @@ $(BUILD)/11_route_drt.odb: $(BUILD)/10_groute.odb flow/detail_route.tcl $(SETTIN
 $(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl flow/reroute.tcl $(SETTINGS) $(BACK_END)
 	$(call run_stage,11_antenna,$(RUN_OPENROAD) flow/antenna.tcl)
 
-# Two ECO rounds and a sizing round, each on parasitics extracted in a session of its own, then the
-# routed timing report on the result. A round that stops on DRT-1231 runs again, up to three times,
-# with the cells that it named freed (flow/reroute.tcl). A round whose routing ends with violations
+# Two ECO rounds, a buffering round and a sizing round, each on parasitics extracted in a session of
+# its own, then the routed timing report on the result. A round that stops on DRT-1231 runs again,
+# up to three times, with the cells that it named freed (flow/reroute.tcl). A round whose routing ends with violations
 # routes their nets and their neighbours again, and stops if any remain.
 define eco_round
 	@rm -f $(BUILD)/12_eco_$(1)_no_access.txt
@@ -298,10 +298,15 @@ $(BUILD)/12_eco_2.odb: $(BUILD)/12_eco_1.odb $(ECO_DEPS)
 	$(call eco_round,1,$<,$@)
 	@grep -E "^ECO" $(BUILD)/12_eco_1.log
 
-$(BUILD)/12_eco.odb: $(BUILD)/12_eco_2.odb $(ECO_DEPS)
+$(BUILD)/12_eco_3.odb: $(BUILD)/12_eco_2.odb $(ECO_DEPS) flow/route_buffers.tcl flow/route_buffers.py
 	$(call run_stage,12_extract_2,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_2 $(RUN_OPENROAD) flow/extract.tcl)
-	$(call eco_round,2,$<,$@,ECO_SIZING=1)
-	@grep -E "^ECO" $(BUILD)/12_eco_2.log
+	$(call eco_round,2,$<,$@,ECO_BUFFER=1)
+	@grep -E "^ECO|^route_buffers" $(BUILD)/12_eco_2.log
+
+$(BUILD)/12_eco.odb: $(BUILD)/12_eco_3.odb $(ECO_DEPS)
+	$(call run_stage,12_extract_3,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_3 $(RUN_OPENROAD) flow/extract.tcl)
+	$(call eco_round,3,$<,$@,ECO_SIZING=1)
+	@grep -E "^ECO" $(BUILD)/12_eco_3.log
 	$(call run_stage,12_timing,env CORRELATE_DB=$@ CORRELATE_OUT=$(BUILD)/12_timing $(RUN_OPENROAD) flow/correlate.tcl)
 	@grep -E "^corner" $(BUILD)/12_timing.log
 

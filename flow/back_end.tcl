@@ -72,10 +72,10 @@ set eco_macro_margin 10.0
 # Filler cells, widest first
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# ECO on the routed database (two repair rounds and a sizing round, the Makefile's 12_eco targets):
-# the hold margin of its repair, and the largest move in sites and rows of a new cell at
-# legalization. Diodes at the SRAMs' pins found no place within the placer's default of 500 sites
-# and 100 rows (DPL-0036).
+# ECO on the routed database (two repair rounds, a buffering round and a sizing round, the
+# Makefile's 12_eco targets): the hold margin of its repair, and the largest move in sites and rows
+# of a new cell at legalization. Diodes at the SRAMs' pins found no place within the placer's
+# default of 500 sites and 100 rows (DPL-0036).
 set eco_hold_margin 0.02
 
 # Clock edits in the ECO round at the slow corner, with the late derate: leaves with a sink slower
@@ -86,3 +86,15 @@ set port_skew_target 0.3
 set port_leaf_reach 600.0
 set leaf_slew_limit 0.23
 set eco_displacement {2000 400}
+
+# The buffering round (flow/route_buffers.py): a buffer of route_buffer_master on the routed wire
+# wherever more than route_buffer_span um of it would hang below one driver. At ss a buf_8 drives
+# 800 um of met1 to met4 wire (about 0.7 kohm and 0.15 pF) with its loads within the 0.75 ns slew
+# limit; the sizing round after it steps up any that miss.
+set route_buffer_span 800
+set route_buffer_master sky130_fd_sc_hd__buf_8
+# Nets on paths with less setup slack than this (ns) keep their wires for the sizing round. With
+# every missing net buffered, rc-6's round-2 input went from -3.532 ns to -2.566 ns and the sizing
+# round then reached only -1.972 ns, since the buffers' new segments were routed round the rows again
+# (status[3] behind 0.47 pF on one of them; run eco-buffer-1).
+set route_buffer_slack 0.5

@@ -363,6 +363,55 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -apply_ndr none
 
+# TritonCTS hangs a few sinks straight on a net that drives leaf buffers: lane3_clk's
+# u_lane3_fifo/word_q[13] hung on a level-3 net with 13 leaf buffers and 631 um of wire, and its
+# clock pin slewed 184 ps at typical against the sign-off's 150 (record "Release 1.1, run rc-6").
+# Each such register moves to the nearest leaf buffer on its net, a buffer that drives registers.
+proc register_clock_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]
+        && ![string match *__clkbuf_* [$master getName]] && ![string match *dlclkp* [$master getName]]}]
+}
+proc sinks_to_leaves {nets} {
+    set block [ord::get_db_block]
+    set moved 0
+    set pending $nets
+    while {[llength $pending]} {
+        set pending [lassign $pending name]
+        set net [$block findNet $name]
+        set registers {}
+        set leaves {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[register_clock_pin $iterm]} { lappend registers $iterm; continue }
+            if {![string match *__clkbuf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            lappend pending [$output getName]
+            foreach child [$output getITerms] {
+                if {[register_clock_pin $child]} { lappend leaves $inst; break }
+            }
+        }
+        if {![llength $registers] || ![llength $leaves]} continue
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            foreach leaf $leaves {
+                lassign [$leaf getLocation] lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+            }
+            $iterm disconnect
+            $iterm connect [[$best findITerm X] getNet]
+            puts "clock sink [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+            incr moved
+        }
+    }
+    return $moved
+}
+puts "clock sinks moved from inner nets to leaves: [sinks_to_leaves $port_trees]"
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

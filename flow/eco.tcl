@@ -29,6 +29,7 @@ source flow/front_end.tcl
 source flow/reroute.tcl
 source flow/clock_eco.tcl
 source flow/diodes.tcl
+source flow/route_buffers.tcl
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef }
 
 proc summary {label} {
@@ -47,6 +48,30 @@ proc summary {label} {
     return [list $worst [expr {$slew + $cap}]]
 }
 
+# Diodes on the nets that still break the antenna rules, one at each pin that the check names
+# (flow/diodes.tcl), then those nets get new guides and are routed again
+proc antenna_passes {} {
+    global eco_antenna_passes antenna_diodes antenna_margin eco_displacement round prefix stage_log no_access
+    for {set pass 0} {$pass < $eco_antenna_passes} {incr pass} {
+        set violations [check_antennas -report_file ${prefix}_antenna_$pass.rpt]
+        puts "ECO round $round, antenna pass $pass: $violations nets"
+        if {$violations == 0 || !$antenna_diodes} break
+        global_route -start_incremental
+        set before [net_signatures]
+        set masters [inst_masters]
+        lassign [place_diodes ${prefix}_antenna_$pass.rpt $antenna_margin ANTENNA_ECO_${round}_$pass] placed uncured
+        puts "ECO round $round, antenna pass $pass: $placed diodes, [llength $uncured] pins that one diode does not cure"
+        set locked [lock_unchanged $masters]
+        pad_moving
+        legalize -max_displacement $eco_displacement
+        unlock $locked
+        check_placement -verbose
+        puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
+        global_route -end_incremental -allow_congestion
+        route_eco ${prefix}_drc_antenna_$pass.rpt $stage_log $no_access
+    }
+}
+
 # The round keeps the routed design and routes again only what it changes. A full reroute of the
 # repaired design (run closure-1) sent the clock trunks round the SRAMs on other detours and took
 # setup from -0.050 ns after repair to -2.908 ns. Here unchanged cells are locked at legalization,
@@ -58,6 +83,12 @@ proc summary {label} {
 # so no repair sees them, and the nets that new cells split can detour round the SRAM rows: a full
 # third round ended at -3.257 ns against -2.608 ns, a sizing round at +0.053 ns (run eco-3).
 set sizing_only [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
+
+# The buffering round cuts the nets that miss their slew or capacitance limit along their routed
+# wire (flow/route_buffers.py). Design repair buffers by a Steiner tree of the pins, which runs
+# straight over an SRAM row where the route goes round it: in rc-6, three repair rounds left 637
+# slew misses, worst 5.79 ns behind 3.7 mm of wire (record "Release 1.1, run rc-6").
+set buffering [expr {[info exists ::env(ECO_BUFFER)] && $::env(ECO_BUFFER)}]
 
 lassign [summary "round $round, before"] worst misses
 set violations [check_antennas -report_file ${prefix}_antenna_before.rpt]
@@ -74,12 +105,44 @@ set masters [inst_masters]
 # own from mids up to 600 um away (hang_port_registers), the routed branches put them 1.2 ns late
 # (closure-1).
 set clock_edits 0
-if {!$sizing_only} { set clock_edits [upsize_slow_leaves $leaf_slew_limit] }
+if {!$sizing_only && !$buffering} { set clock_edits [upsize_slow_leaves $leaf_slew_limit] }
 
-if {$sizing_only} {
+if {$buffering} {
+    sta::redirect_file_begin ${prefix}_electrical_before.rpt
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
+    set nets [electrical_nets ${prefix}_electrical_before.rpt $route_buffer_slack]
+    set factors [antenna_factors ${prefix}_antenna_before.rpt]
+    foreach name [dict keys $factors] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![slack_at_least $net $route_buffer_slack]} { dict unset factors $name }
+    }
+    set added [buffer_routes $::env(ECO_DB) $nets $factors $route_buffer_span $route_buffer_master ROUTE_BUFFER_$round \
+        ${prefix}_buffer]
+    puts "ECO round $round: [llength $nets] nets with slew or capacitance misses and [dict size $factors] antenna nets, $added buffers along their routes"
+    set locked [lock_unchanged $masters]
+    puts "ECO round $round: [free_no_access $free_cells] cells freed after DRT-1231, [pad_moving] cells padded"
+    legalize -max_displacement $eco_displacement
+    unlock $locked
+    check_placement -verbose
+    puts "ECO round $round: [destroy_touched $before] nets touched by buffering"
+    global_route -end_incremental -allow_congestion
+    route_eco ${prefix}_drc.rpt $stage_log $no_access
+    antenna_passes
+    puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
+} elseif {$sizing_only} {
     if {$worst < 0} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
             -skip_buffer_removal -skip_size_down
+        # Hold misses left by the rounds before (the buffering round's shorter wires make some paths
+        # faster: u_regport/ack_toggle_q at -0.065 ns at ff in run eco-buffer-2) get delay buffers,
+        # which stay local to their endpoints
+        foreach corner $corners {
+            if {[worst_slack -min -corner $corner] < 0} {
+                repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+                break
+            }
+        }
         set locked [lock_unchanged $masters]
         puts "ECO round $round: [free_no_access $free_cells] cells freed after DRT-1231, [pad_moving] cells padded"
         legalize -max_displacement $eco_displacement
@@ -111,26 +174,7 @@ if {$sizing_only} {
     puts "ECO round $round: [fresh_routes [slow_nets ${prefix}_electrical.rpt]] nets with slew misses routed afresh"
     route_eco ${prefix}_drc.rpt $stage_log $no_access
 
-    # Diodes on the nets that still break the antenna rules, one at each pin that the check names
-    # (flow/diodes.tcl), then those nets get new guides and are routed again
-    for {set pass 0} {$pass < $eco_antenna_passes} {incr pass} {
-        set violations [check_antennas -report_file ${prefix}_antenna_$pass.rpt]
-        puts "ECO round $round, antenna pass $pass: $violations nets"
-        if {$violations == 0 || !$antenna_diodes} break
-        global_route -start_incremental
-        set before [net_signatures]
-        set masters [inst_masters]
-        lassign [place_diodes ${prefix}_antenna_$pass.rpt $antenna_margin ANTENNA_ECO_${round}_$pass] placed uncured
-        puts "ECO round $round, antenna pass $pass: $placed diodes, [llength $uncured] pins that one diode does not cure"
-        set locked [lock_unchanged $masters]
-        pad_moving
-        legalize -max_displacement $eco_displacement
-        unlock $locked
-        check_placement -verbose
-        puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
-        global_route -end_incremental -allow_congestion
-        route_eco ${prefix}_drc_antenna_$pass.rpt $stage_log $no_access
-    }
+    antenna_passes
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 }
 check_placement -verbose

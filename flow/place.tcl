@@ -12,6 +12,48 @@ unset_case_analysis [get_ports test_mode]
 source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
+
+# Output registers beside their pins. Global placement put status[3]'s register in channel B, 1.3 mm
+# from its north pin, and the 6.25 ns output budget then carried a wire routed round two SRAM rows
+# (-1.767 ns before the sizing round in run eco-buffer-2). Beside the pin, that wire is on the
+# register's input, which has the whole period. A register more than output_register_reach um from
+# its pin moves to the pin's place inside the core, and legalization takes it from there. Chain
+# ends stay with their logic, since scan_stitch.tcl has chosen them.
+proc output_registers_to_pins {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set inset [expr {round(10 * $dbu)}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        if {[string match scan_out* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        set register ""
+        for {set depth 0} {$depth < 10} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            if {[$driver findITerm CLK] ne "NULL"} { set register $driver; break }
+            if {![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$register eq "" || [$register isFixed] || [$register getGroup] ne "NULL"} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        lassign [$register getLocation] rx ry
+        if {abs($rx - $x) + abs($ry - $y) <= $reach * $dbu} continue
+        $register setLocation $x $y
+        puts "output register [$register getName] moved [format %.0f [expr {(abs($rx - $x) + abs($ry - $y)) / double($dbu)}]] um to [$bterm getName]"
+        incr moved
+    }
+    return $moved
+}
+puts "output registers moved to their pins: [output_registers_to_pins $output_register_reach]"
+
 estimate_parasitics -placement
 puts [format "before repair: setup %.3f ns, tns %.1f ns" [worst_slack -max] [total_negative_slack -max]]
 

@@ -100,12 +100,47 @@ proc drop_unused {net} {
     odb::dbNet_destroy $net
 }
 
-# Stitch
+# The flip-flop nearest a port, from the names given, leaving out synchronizer stages
+proc nearest_to_port {port names} {
+    global block
+    set box [[$block findBTerm $port] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach name $names {
+        if {[string match "*${::sync_first_stage}*" $name] || [string match "*sync_q*" $name]} continue
+        lassign [[$block findInst $name] getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} { set best $name; set best_distance $distance }
+    }
+    if {$best eq ""} { error "no flip-flop for $port" }
+    return $best
+}
+
+# Stitch. A chain's first and last flip-flops are on port paths (scan_in and scan_out), and the
+# sign-off holds those registers within 500 ps of the mean clock arrival of the port registers. Cut
+# from the location order, the core chains began and ended anywhere on the die, and two of them at
+# update registers 0.87 ns late (record "Release 1.1, run rc-6"). On the clocks in
+# scan_port_end_clocks each chain therefore starts at the flip-flop nearest its scan_in pin and
+# ends at the one nearest its scan_out pin, in the front end beside the pins.
 set enable [port_net $scan_enable]
 set chain 0
 set report [open $build/7_scan_chains.rpt w]
 foreach {clock count} $scan_chains {
     set names [chain_order [dict keys [dict filter $scan_cells value $clock]]]
+    set heads {}
+    set tails {}
+    if {$clock in $scan_port_end_clocks} {
+        for {set piece 0} {$piece < $count} {incr piece} {
+            set index [expr {$chain + $piece}]
+            foreach {port list} [list scan_in\[$index\] heads scan_out\[$index\] tails] {
+                set name [nearest_to_port $port $names]
+                lappend $list $name
+                set names [lsearch -all -inline -exact -not $names $name]
+            }
+        }
+    }
     set total [llength $names]
     set start 0
     for {set piece 0} {$piece < $count} {incr piece} {
@@ -113,6 +148,9 @@ foreach {clock count} $scan_chains {
         while {$end < $total && [string match "*${sync_first_stage}*" [lindex $names $end-1]]} { incr end }
         set members [lrange $names $start $end-1]
         set start $end
+        if {[llength $heads]} {
+            set members [concat [list [lindex $heads $piece]] $members [list [lindex $tails $piece]]]
+        }
 
         set previous [port_net scan_in\[$chain\]]
         foreach name $members {

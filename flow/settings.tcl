@@ -123,12 +123,17 @@ set tap_distance 14
 # Global placement
 set place_density 0.55
 
+# Detailed placement: output registers farther than this (um) from their pins move beside them
+set output_register_reach 300
+
 # Scan: chains 0..7 on core_clk, then one for each lane clock and one for cfg_clk
 set scan_chains {
     core_clk 8 lane0_clk 1 lane1_clk 1 lane2_clk 1 lane3_clk 1 cfg_clk 1
 }
 set scan_enable scan_en
 set sync_first_stage meta_q
+# Clocks whose chains start and end at the flip-flops nearest their scan pins (flow/scan_stitch.tcl)
+set scan_port_end_clocks {core_clk}
 
 # Legalization padding in sites, left and right. conb_1 and and2_0 each broke npc.2 beside a
 # neighbour (and2_0 with buf_1 on its left three times in run signoff-1), so every legalization pads
