@@ -1,4 +1,5 @@
-# Cells put on the side of SRAM row R2 where their connections are, after global placement
+# Probe, not part of the flow: cells put on the side of SRAM row R2 where their connections are,
+# after global placement (record eco-buffer-1)
 #
 #   SIDE_IN=build/marlin_sle/6_global_place.odb SIDE_OUT=build/marlin_sle/6_side.odb \
 #       SIDE_REPORT=build/marlin_sle/6_side.rpt openroad -python -no_init -exit flow/side_refine.py

@@ -429,3 +429,43 @@ parasitics. Each run has a record in this folder.
      - (rc-6's)
      - 753,813 (final)
      - rc-6
+   * - eco-buffer-1
+     - 663320d's buffering round without the slack filter, on rc-6's round-2 input, 8 threads
+     - the buffering round, its extraction and the sizing round
+     - −1.972 (estimate after sizing)
+     - not read
+     - −0.046 (ff, before sizing)
+     - (rc-6's)
+     - 0 (router)
+     - not read
+     - eco-buffer-1
+   * - eco-buffer-2
+     - 663320d's buffering round, on rc-6's round-2 input, 8 threads
+     - the buffering round, its extraction and the sizing round
+     - −0.538 (estimate after sizing)
+     - −0.538
+     - −0.065 (ff, before sizing)
+     - (rc-6's)
+     - 0 (router)
+     - not read
+     - eco-buffer-1
+   * - eco-buffer-2h
+     - 663320d's sizing round with hold repair, on eco-buffer-2's round
+     - the sizing round
+     - −0.538 (estimate after sizing)
+     - −0.538
+     - +0.020 (ff, estimate after 6 hold buffers)
+     - (rc-6's)
+     - 0 (router)
+     - not read
+     - eco-buffer-1
+   * - chain-ends-1
+     - 663320d's chain stitching and tree stage on rc-6's global placement, 6 threads
+     - clock trees
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - chain-ends-1
