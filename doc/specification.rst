@@ -608,7 +608,9 @@ synchronizer follow its pin, and holds both chip selects of every SRAM inactive.
 
 There are 13 scan chains, 0 to 7 on core_clk, 8 to 11 on lane0_clk to lane3_clk and 12 on cfg_clk.
 No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first
-stage. Chain i runs from scan_in[i] to scan_out[i].
+stage. Chain i runs from scan_in[i] to scan_out[i]. Each core chain starts and ends at the
+flip-flops nearest its scan pins, so that its two port registers sit in the front end beside the
+pins and near the mean arrival of the core_clk port registers.
 
 Clock gates follow busy signals:
 
