@@ -88,7 +88,7 @@ view (paths through SRAM pins, power, IR drop) are estimates.
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | |
 | Final utilization | reported | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.39% (rc-3) |
 | Power and IR drop | drop ≤ 3% | 173.2 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
-| CI time | 20 minutes | 9 minutes 21 seconds on a clean clone of cac9238, with an empty HOME on a quiet machine; 10 minutes 40 seconds (00cc0fd) with a sign-off run beside it | 9 minutes 24 seconds (a6b41b1, quiet machine) |
+| CI time | 20 minutes | 7 minutes 21 seconds on a clean clone of 3edd881, with an empty HOME, beside a release run; 9 minutes 21 seconds (cac9238) on a quiet machine | 9 minutes 24 seconds (a6b41b1, quiet machine) |
 
 ## Layout of the repository
 
