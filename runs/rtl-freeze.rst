@@ -137,3 +137,33 @@ Yosys was not read further.
 
 Release 1.1 (commit 65a04c1) was built before this change and keeps the miss. The pending row
 random_start is removed.
+
+Table read return by side of row R2
+-----------------------------------
+
+Record eco-buffer-1 traced the nets across SRAM row R2 to the 8:1 table-read multiplexer. Its
+mux4 cells each took words from both channels, so no placement could keep them off the row, and
+the issue's class 2 allows a pipeline stage on the table read, since the register port's handshake
+has cycles to spare. The word now passes one register for each side of the row (error banks in
+channel A, history and correction banks in channel B, base banks in the north band), and
+TABLE_SELECT picks among the three registers. ``sle_regs`` waits one core_clk cycle more before it
+completes a table read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (working tree of this change, scratch builds)
+     - Result
+   * - ``make bench model-check`` (sign-off's lock, design, bench, coverage and mutants, 6 threads)
+     - PASS: bench 18 of 18, coverage 1,182 of 1,182 lines and 450 of 455 branches (the 5 misses
+       as before), mutants 29 of 30 (19 of 20 control), model tests and cases pass (374 s)
+   * - ``make four-state random-start``
+     - pass, both failing cases rejected, random start at seed 1 passes ``resets`` and ``workload``
+   * - Synthesis (``make global_route`` into a scratch build, 6 threads)
+     - 58,162 cells against 57,819 (96 flip-flops more), 2,818,821 um² against 2,816,527
+   * - Nets straight across row R2 after global placement (``flow/row_crossings.py``)
+     - 74, against 192 for the unchanged RTL under the same flow (run rc-7's global placement)
+
+Equivalence, gate-level simulation and the routed figures of this change come from its first
+release run, which had not been made when it was committed. The interface document's cfg_ack
+count for a table read is derived from the extra cycle, not measured.
