@@ -160,7 +160,7 @@ completes a table read.
    * - ``make four-state random-start``
      - pass, both failing cases rejected, random start at seed 1 passes ``resets`` and ``workload``
    * - Synthesis (``make global_route`` into a scratch build, 6 threads)
-     - 58,162 cells against 57,819 (96 flip-flops more), 2,818,821 um² against 2,816,527
+     - 58,162 cells against 57,819 (97 flip-flops more: 96 for the three words and a third read stage), 2,818,821 um² against 2,816,527
    * - Nets straight across row R2 after global placement (``flow/row_crossings.py``)
      - 74, against 192 for the unchanged RTL under the same flow (run rc-7's global placement)
 
