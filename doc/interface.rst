@@ -241,8 +241,7 @@ protocol).
 The request crosses to core_clk and the acknowledge back through two-flop synchronizers. At 50 MHz
 and 80 MHz, cfg_ack rises 4 or 5 cfg_clk edges after the edge that took a register access, 5 or 6
 for a table write and 6 or 7 for a table read, and one edge more for each synchronizer that resolves
-late (RTL up to release 1.1). A table read now takes one core_clk cycle more, in which the word
-passes a register on its own side of SRAM row R2, so it takes 6 to 8 edges (derived, not measured). The port has no time-out, so an access waits for as long as core_clk is stopped.
+late (RTL). The port has no time-out, so an access waits for as long as core_clk is stopped.
 
 Register map
 ~~~~~~~~~~~~

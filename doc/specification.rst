@@ -450,10 +450,7 @@ Registers and table access
 The register port holds one request at a time and hands it to the core by a toggle handshake. The
 registers, their reset values and the table access rules are in the interface document.
 Table access uses port 0 of the SRAM that TABLE_SELECT names, and is accepted only while the engine
-is stopped. A table read returns its word through one register for each side of SRAM row R2: the
-error banks' in channel A, the history and correction banks' in channel B and the base banks' in
-the north band. Each register takes its side's word every cycle, and TABLE_SELECT picks among the
-three, so one word from each side travels to the register block.
+is stopped.
 
 Memories
 --------

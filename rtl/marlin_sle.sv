@@ -613,33 +613,7 @@ module marlin_sle #(
     end
   end
 
-  // Table read return. The banks on each side of SRAM row R2 hand their word to a register on
-  // that side, so that one word from each side crosses to the register block. Selected straight
-  // from all eight banks, the word took 128 nets across row R2 into the routing gaps.
-  logic [31:0] tbl_word_a_q;
-  logic [31:0] tbl_word_b_q;
-  logic [31:0] tbl_word_n_q;
-
-  always_ff @(posedge core_clk) begin
-    tbl_word_a_q <= (tbl_sel == 3'(BANK_ERR1)) ? bank_rdata[32*BANK_ERR1 +: 32]
-                                               : bank_rdata[32*BANK_ERR0 +: 32];
-    case (tbl_sel)
-      3'(BANK_HIST_ODD):  tbl_word_b_q <= bank_rdata[32*BANK_HIST_ODD +: 32];
-      3'(BANK_CORR_EVEN): tbl_word_b_q <= bank_rdata[32*BANK_CORR_EVEN +: 32];
-      3'(BANK_CORR_ODD):  tbl_word_b_q <= bank_rdata[32*BANK_CORR_ODD +: 32];
-      default:            tbl_word_b_q <= bank_rdata[32*BANK_HIST_EVEN +: 32];
-    endcase
-    tbl_word_n_q <= (tbl_sel == 3'(BANK_BASE_ODD)) ? bank_rdata[32*BANK_BASE_ODD +: 32]
-                                                   : bank_rdata[32*BANK_BASE_EVEN +: 32];
-  end
-
-  always_comb begin
-    case (tbl_sel)
-      3'(BANK_ERR0), 3'(BANK_ERR1):          tbl_rdata = tbl_word_a_q;
-      3'(BANK_BASE_EVEN), 3'(BANK_BASE_ODD): tbl_rdata = tbl_word_n_q;
-      default:                               tbl_rdata = tbl_word_b_q;
-    endcase
-  end
+  assign tbl_rdata  = bank_rdata[32*tbl_sel +: 32];
   assign hist_rdata = {bank_rdata[32*BANK_HIST_ODD +: 32], bank_rdata[32*BANK_HIST_EVEN +: 32]};
   assign corr_rdata = {bank_rdata[32*BANK_CORR_ODD +: 32], bank_rdata[32*BANK_CORR_EVEN +: 32]};
 

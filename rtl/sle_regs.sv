@@ -270,11 +270,11 @@ module sle_regs #(
   // Table access pipeline
   logic       tbl_en_q;
   logic       tbl_we_q;
-  logic [2:0] read_stage_q;
+  logic [1:0] read_stage_q;
   logic [8:0] table_index_q;
   logic       table_done;
 
-  assign table_done = (tbl_en_q & tbl_we_q) | read_stage_q[2];
+  assign table_done = (tbl_en_q & tbl_we_q) | read_stage_q[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +284,7 @@ module sle_regs #(
     end else begin
       tbl_en_q     <= table_accepted;
       tbl_we_q     <= table_accepted & req_we;
-      read_stage_q <= {read_stage_q[1:0], tbl_en_q & ~tbl_we_q};
+      read_stage_q <= {read_stage_q[0], tbl_en_q & ~tbl_we_q};
     end
   end
 
@@ -388,7 +388,7 @@ module sle_regs #(
 
   // Completion: writes and refused table reads answer 0
   always_comb begin
-    if (read_stage_q[2]) begin
+    if (read_stage_q[1]) begin
       req_rdata = tbl_rdata;
     end else if (read) begin
       req_rdata = register_data;

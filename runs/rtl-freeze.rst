@@ -138,32 +138,39 @@ Yosys was not read further.
 Release 1.1 (commit 65a04c1) was built before this change and keeps the miss. The pending row
 random_start is removed.
 
-Table read return by side of row R2
------------------------------------
+Table read by side of row R2, tried and taken back
+--------------------------------------------------
 
-Record eco-buffer-1 traced the nets across SRAM row R2 to the 8:1 table-read multiplexer. Its
-mux4 cells each took words from both channels, so no placement could keep them off the row, and
-the issue's class 2 allows a pipeline stage on the table read, since the register port's handshake
-has cycles to spare. The word now passes one register for each side of the row (error banks in
-channel A, history and correction banks in channel B, base banks in the north band), and
-TABLE_SELECT picks among the three registers. ``sle_regs`` waits one core_clk cycle more before it
-completes a table read.
+Record eco-buffer-1 traced most nets across SRAM row R2 to the 8:1 table-read multiplexer, whose
+mux4 cells each take words from both channels. Commit 0ec2bea returned the table word through one
+register for each side of the row (error banks in channel A, history and correction banks in
+channel B, base banks in the north band), with TABLE_SELECT picking among the three and
+``sle_regs`` completing a table read one core_clk cycle later. The issue's class 2 allows such a
+stage, because the register port's handshake has cycles to spare.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check (working tree of this change, scratch builds)
+   * - Check (commit 0ec2bea, scratch builds, 6 threads)
      - Result
-   * - ``make bench model-check`` (sign-off's lock, design, bench, coverage and mutants, 6 threads)
-     - PASS: bench 18 of 18, coverage 1,182 of 1,182 lines and 450 of 455 branches (the 5 misses
-       as before), mutants 29 of 30 (19 of 20 control), model tests and cases pass (374 s)
+   * - ``make bench model-check``
+     - PASS: bench 18 of 18, coverage 1,182 of 1,182 lines and 450 of 455 branches, mutants 29 of
+       30 (19 of 20 control), model tests and cases pass (374 s)
    * - ``make four-state random-start``
-     - pass, both failing cases rejected, random start at seed 1 passes ``resets`` and ``workload``
-   * - Synthesis (``make global_route`` into a scratch build, 6 threads)
-     - 58,162 cells against 57,819 (97 flip-flops more: 96 for the three words and a third read stage), 2,818,821 um² against 2,816,527
+     - pass
+   * - Synthesis
+     - 58,162 cells against 57,819 (97 flip-flops more)
    * - Nets straight across row R2 after global placement (``flow/row_crossings.py``)
-     - 74, against 192 for the unchanged RTL under the same flow (run rc-7's global placement)
+     - 74, against 192 for the unchanged RTL under the same flow (run rc-7)
+   * - Global routing overflow (run rtl-table-1)
+     - 2,123, against 104 in run rc-7
 
-Equivalence, gate-level simulation and the routed figures of this change come from its first
-release run, which had not been made when it was committed. The interface document's cfg_ack
-count for a table read is derived from the extra cycle, not measured.
+Global placement put the channel-B word registers in channel A, at the north mouth of the c1 to c2
+gap (x 1,612 to 1,709 um, median y 1,306 um), and global routing then sent about 2,000 wires over
+u_err0 and u_corr_even (gcells with no capacity, x 1,200 to 2,000 um, y 800 to 1,200 um). Fences
+for the three registers in global placement stopped the placer at its first iteration (GPL-0304)
+with boxes of 9,000 and 30,000 um². Moving the channel-B registers after global placement
+(``flow/side_refine.py`` with a forced channel) left their multiplexers behind, since a buffer from
+global placement's repair stands between them and was not movable in the probe. The change was
+therefore reverted before landing, and the RTL stays as frozen. A second try needs the registers
+and their multiplexers placed together on their side before placement repair.
