@@ -15,6 +15,7 @@
 # then legalizes them. Cells in the front-end fence, fixed cells and nets of more than
 # MAX_FANOUT pins (resets, enables and clocks, which repair buffers as trees) take no part.
 import collections
+import fnmatch
 import os
 import sys
 
@@ -151,12 +152,26 @@ for name, inst in movable.items():
 free = {b: (x_hi - x_lo) * (hi - lo) - placed[b] for b, (lo, hi) in limits.items()}
 inflow = collections.Counter()
 
+# SIDE_FORCE="PATTERN:CHANNEL ..." puts the cells whose names match on channel B or A first, and
+# keeps them there
+forced = set()
+for item in os.environ.get("SIDE_FORCE", "").split():
+    pattern, channel = item.rsplit(":", 1)
+    if channel not in ("A", "B"):
+        fail(f"unread SIDE_FORCE item {item}")
+    for name in movable:
+        if fnmatch.fnmatchcase(name, pattern):
+            cell_band[name] = 1 if channel == "B" else 2
+            forced.add(name)
+
 before = total_cost()
 crossing_before = sum(1 for net in nets if cost(net) > 0)
 moves = collections.Counter()
 for step in range(MAX_PASSES):
     gains = []
     for name in movable:
+        if name in forced:
+            continue
         current = cell_band[name]
         target = 3 - current
         gain = sum(cost(net) - cost(net, name, target) for net in cell_nets[name])
