@@ -22,8 +22,8 @@ the flow, on rc-6's global placement). It found one move in 27,806 cells. The ca
 The top-level mux4 cells of the 8:1 table read (``tbl_rdata``) each take inputs from both channels.
 For example, ``_485_`` reads two history-bank words from channel B and the error bank's word and
 select lines from channel A, so every place for it leaves two nets across the row. Placement alone
-cannot remove these crossings. A register stage after a per-channel multiplexer could, but that
-would be an RTL change and was not made.
+cannot remove these crossings. A register stage after a per-channel multiplexer could. It was
+tried as an RTL change and taken back, since global routing then overflowed (record RTL freeze).
 
 The round
 ---------

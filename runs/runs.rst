@@ -469,3 +469,13 @@ parasitics. Each run has a record in this folder.
      - not run
      - not read
      - chain-ends-1
+   * - rtl-table-1
+     - 0ec2bea (table read by side of row R2), scratch build, 6 threads, ``make global_route``
+     - global routing
+     - −2.123 (global-route parasitics)
+     - −545.1
+     - −0.989 (ss), −0.434 (ff)
+     - 2,123
+     - not run
+     - not read
+     - RTL freeze
