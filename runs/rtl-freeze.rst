@@ -172,5 +172,48 @@ for the three registers in global placement stopped the placer at its first iter
 with boxes of 9,000 and 30,000 um². Moving the channel-B registers after global placement
 (``flow/side_refine.py`` with a forced channel) left their multiplexers behind, since a buffer from
 global placement's repair stands between them and was not movable in the probe. The change was
-therefore reverted before landing, and the RTL stays as frozen. A second try needs the registers
-and their multiplexers placed together on their side before placement repair.
+therefore reverted before landing, and the RTL stays as frozen.
+
+A second try (run rtl-table-2, on commit 70a95c2 in a scratch worktree, 6 threads) held the 96
+word registers in place while global placement ran. Before it, a loop in ``flow/global_place.tcl``
+set each register at a site in a box on its side (channel A x 1,150 to 1,450 um and y 1,300 to
+1,360 um, channel B x 1,850 to 2,150 um and y 700 to 760 um, north band x 1,850 to 2,150 um and
+y 1,960 to 2,020 um) with status FIRM, and set them PLACED again afterwards. The multiplexers
+followed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rc-7 (unchanged RTL)
+     - rtl-table-1 (registers free)
+     - rtl-table-2 (registers held)
+   * - Nets straight across row R2 after global placement
+     - 192
+     - 74
+     - 77
+   * - Global-route overflow
+     - 104
+     - 2,123
+     - 100
+   * - Global-route wire demand (GRT-0096 total)
+     - 604,587
+     - 568,225
+     - 559,699
+   * - Setup and hold at ss after global routing
+     - −0.988 ns, −0.024 ns
+     - −2.123 ns, −0.989 ns
+     - −1.272 ns, −0.630 ns
+   * - Slew and capacitance misses on the routed input of the ECO stage
+     - 1,757, 133
+     - not routed
+     - 1,138, 74
+   * - Antenna nets on the routed input of the ECO stage
+     - 889
+     - not routed
+     - 791
+
+Detailed routing of rtl-table-2 ended with 0 violations, but its first ECO round stopped on 8
+violations on net20384 that two reroutes of the net and its neighbours did not clear, so the run
+has no routed timing. The hold misses after global routing were not read. The RTL change and the
+held placement stay out of the repository until a run gets through the ECO stage.

@@ -479,3 +479,33 @@ parasitics. Each run has a record in this folder.
      - not run
      - not read
      - RTL freeze
+   * - rc-7
+     - 663320d, clean clone, 8 threads, ``make signoff``
+     - sign-off (SIGNOFF FAIL on slack and on the stale clocks row)
+     - −1.658
+     - −3.726 (3 endpoints)
+     - +0.296 (ss), +0.028 (ff)
+     - 104
+     - 0 (router), DRC clean
+     - 765,662 (final)
+     - rc-7
+   * - rtl-table-2
+     - 70a95c2 with the word registers held in global placement, scratch worktree, 6 threads
+     - ECO round 0 (stopped on 8 routing violations)
+     - −0.891 (routed input, flow's extraction)
+     - −18.960
+     - −0.487 (ss), −0.247 (ff)
+     - 100
+     - 0 (router after detailed routing), 8 after the ECO round's retries
+     - not read
+     - RTL freeze
+   * - routing-retry-2
+     - fa5edb2 (release 1.0's final database), signoff 1.6d, ``--only routing``
+     - sign-off's routing check alone
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 read by the check, against the router's 6 met1 shorts
+     - not read
+     - eco-route-1

@@ -11,8 +11,15 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 
 **Release 1.1 is commit f844f21**, built by run rc-6: one `make signoff` on a clean clone with an
 empty build folder, then `make handoff` (record "Release 1.1, run rc-6"). The figures in this README
-come from that run unless a row names another. The commits after f844f21 change records,
-documents and pending rows, which no build stage reads.
+come from that run unless a row names another.
+
+The flow has moved on since (record "Release candidate rc-7"). Commit 663320d adds a buffering
+round to the ECO stage, core scan chains that start and end beside their scan pins, output
+registers beside their pins and lane-tree sinks on leaf buffers. Its clean-clone run rc-7 passes the
+clocks check and cuts the slew misses from 625 to 234 and the antenna nets from 137 to 30, but
+misses setup at ss by 1.658 ns on three u_err0 port-1 capture paths, so it is not a release. The
+later commits add SRAM capture flops placed beside their pins (not yet through a routed run),
+records and pending rows.
 
 The design is **not signed off**, but setup and hold are now met at every corner in both modes at
 sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC and LVS
@@ -60,35 +67,35 @@ inside its `make signoff`, and its own checks ran there too. The column "Before"
 (run rc-3) or a better figure from another run. Figures that rest on the SRAM's typical-only Liberty
 view (paths through SRAM pins, power, IR drop) are estimates.
 
-| Target | Limit | Release 1.1 (run rc-6) | Before |
-|---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | +0.012 ns (u_regport/req_addr[0] to rdata_hold_q[12]); +2.651 ns at tt, +3.701 ns at ff; shift mode +0.439 ns at ss | −5.951 ns on 110 endpoints (rc-3); −0.334 ns (signoff-3) |
-| Hold at every corner | ≥ 0 | +0.298 ns at ss, +0.090 ns at tt, +0.004 ns at ff; the same in shift | +0.021 ns at ff (rc-3) |
-| Flow against sign-off | within about 5% | flow's +0.012 ns and +0.004 ns equal sign-off's | |
-| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.570 ns, 1.871 ns on the extracted final database (fails; 1.721 ns and 0.670 ns at ff); mean arrival 3.413 ns and skew 1.765 ns at sign-off | 4.708 ns, 2.002 ns (rc-3); 3.957 ns, 0.965 ns at the tree stage on placement parasitics (record reach-1) |
-| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.977 ns, 0.355 ns worst (lane3) | 1.954 ns, 0.349 ns (rc-3) |
-| Port registers from the mean arrival | ≤ 500 ps | 0.873 ns at ss, 3 of 90 over (fails); passes at tt and ff | 0.996 ns (rc-3) |
-| Clock-pin slew at tt | ≤ 150 ps | 184 ps at one pin (fails) | 138 ps (signoff-3) |
-| Global routing | no overflow | 109 overflows (fails) | 88 (rc-3) |
-| Detailed routing | no violation | 0 after detailed routing and after every ECO routing | 6 met1 shorts with u_err0 after the last ECO round (rc-3) |
-| Slew and capacitance | Liberty and SDC limits | 625 slew and 23 capacitance misses at ss (fails) | 885 and 31 (rc-3); 416 and 12 (signoff-3) |
-| Antenna rules | no violation | 137 nets (fails) | 111 (rc-3) |
-| DRC and LVS of the GDS | clean | clean, SRAMs read as black boxes | |
-| Scan shift through all 13 chains | every chain | 13 of 13 chains, 9,791 flip-flops, on the final netlist | |
-| Gray pointer buses between clocks | spread within 1 ns | 0.905 ns worst (lane1 read, ss) | 0.895 ns (rc-3) |
-| No control output unknown after reset | none | none; fails as it must when cfg or a lane reset is never applied | |
-| Bench from random start values | passes | passes at seed 1 (resets and workload) | fails 6 ns in (rc-3) |
-| Trigger to first drive word | ≤ 9 cycles | 8 | |
-| Update span | ≤ 1,024 cycles | 1,024 | |
-| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | |
-| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | |
-| Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | 189 against 6,619 phase LSBs (bench case converge, which the RTL and both netlists match bit for bit) | |
-| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` (run mutants) | |
-| Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | |
-| Final utilization | reported | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.39% (rc-3) |
-| Power and IR drop | drop ≤ 3% | 173.2 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
-| CI time | 20 minutes | 7 minutes 21 seconds on a clean clone of 3edd881, with an empty HOME, beside a release run; 9 minutes 21 seconds (cac9238) on a quiet machine | 9 minutes 24 seconds (a6b41b1, quiet machine) |
+| Target | Limit | Release 1.1 (run rc-6) | Candidate rc-7 (commit 663320d) | Before |
+|---|---|---|---|---|
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | +0.012 ns (u_regport/req_addr[0] to rdata_hold_q[12]); +2.651 ns at tt, +3.701 ns at ff; shift mode +0.439 ns at ss | −1.658 ns on 3 endpoints (u_err0/u_macro/dout1[17] to p1_rdata[17]) (fails); output setup −0.039 ns at status[3] (fails); +0.795 ns at tt, +2.331 ns at ff; shift mode +0.514 ns at ss | −5.951 ns on 110 endpoints (rc-3); −0.334 ns (signoff-3) |
+| Hold at every corner | ≥ 0 | +0.298 ns at ss, +0.090 ns at tt, +0.004 ns at ff; the same in shift | +0.296 ns at ss, +0.072 ns at tt, +0.028 ns at ff; the same in shift | +0.021 ns at ff (rc-3) |
+| Flow against sign-off | within about 5% | flow's +0.012 ns and +0.004 ns equal sign-off's | flow's −1.658 ns and +0.028 ns equal sign-off's | |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.570 ns, 1.871 ns on the extracted final database (fails; 1.721 ns and 0.670 ns at ff); mean arrival 3.413 ns and skew 1.765 ns at sign-off | 3.970 ns, 1.318 ns (fails; 1.521 ns and 0.479 ns at ff); mean arrival 3.359 ns at sign-off | 4.708 ns, 2.002 ns (rc-3); 3.957 ns, 0.965 ns at the tree stage on placement parasitics (record reach-1) |
+| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.977 ns, 0.355 ns worst (lane3) | 1.958 ns, 0.244 ns worst (lane3) | 1.954 ns, 0.349 ns (rc-3) |
+| Port registers from the mean arrival | ≤ 500 ps | 0.873 ns at ss, 3 of 90 over (fails); passes at tt and ff | 0.360 ns at ss, none over | 0.996 ns (rc-3) |
+| Clock-pin slew at tt | ≤ 150 ps | 184 ps at one pin (fails) | 141 ps worst | 138 ps (signoff-3) |
+| Global routing | no overflow | 109 overflows (fails) | 104 overflows (fails) | 88 (rc-3) |
+| Detailed routing | no violation | 0 after detailed routing and after every ECO routing | 0 after detailed routing and after every ECO routing | 6 met1 shorts with u_err0 after the last ECO round (rc-3) |
+| Slew and capacitance | Liberty and SDC limits | 625 slew and 23 capacitance misses at ss (fails) | 234 slew and 11 capacitance misses at ss (fails) | 885 and 31 (rc-3); 416 and 12 (signoff-3) |
+| Antenna rules | no violation | 137 nets (fails) | 30 nets (fails) | 111 (rc-3) |
+| DRC and LVS of the GDS | clean | clean, SRAMs read as black boxes | clean, SRAMs read as black boxes | |
+| Scan shift through all 13 chains | every chain | 13 of 13 chains, 9,791 flip-flops, on the final netlist | 13 of 13 chains, 9,791 flip-flops | |
+| Gray pointer buses between clocks | spread within 1 ns | 0.905 ns worst (lane1 read, ss) | 0.935 ns worst (lane1 read, ss) | 0.895 ns (rc-3) |
+| No control output unknown after reset | none | none; fails as it must when cfg or a lane reset is never applied | none | |
+| Bench from random start values | passes | passes at seed 1 (resets and workload) | passes at seed 1 | fails 6 ns in (rc-3) |
+| Trigger to first drive word | ≤ 9 cycles | 8 | 8 | |
+| Update span | ≤ 1,024 cycles | 1,024 | 1,024 | |
+| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | 1 | |
+| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | 4,000 | |
+| Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | 189 against 6,619 phase LSBs (bench case converge, which the RTL and both netlists match bit for bit) | passes (bench case converge) | |
+| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches | |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` (run mutants) | 29 of 30 and 19 of 20 on the default draw | |
+| Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | held by the floorplan check | |
+| Final utilization | reported | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.56% (70,084 cells of 765,662 um² and the SRAMs) | 47.39% (rc-3) |
+| Power and IR drop | drop ≤ 3% | 173.2 mW (estimate), 0.56% | 173.8 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
+| CI time | 20 minutes | 7 minutes 21 seconds on a clean clone of 3edd881, with an empty HOME, beside a release run; 9 minutes 21 seconds (cac9238) on a quiet machine | 8 minutes 5 seconds on a clean clone of 70a95c2 (HEAD's flow), beside other runs | 9 minutes 24 seconds (a6b41b1, quiet machine) |
 
 ## Layout of the repository
 
@@ -163,30 +170,33 @@ run. In short:
 - Release 1.1 is not signed off (record "Release 1.1, run rc-6"). Timing is met, with 12 ps of
   setup at ss and 4 ps of hold at ff, both on the SRAM's typical-only view, so neither margin covers
   that view's error.
-- Detours across SRAM row R2: 128 nets in release 1.1 carry more than 1 mm of wire beyond what
-  their pins need (`flow/net_detours.py`, runs/rc-6/detours.txt; up to 4.7 mm for pins 433 um
-  apart), against 210 in release 1.0. Global placement puts 192 nets straight across the row
-  (`flow/row_crossings.py`), whose routes must go round through the column gaps. The slew and
-  capacitance misses and most antenna ratios come from these nets. Three cures were tried to
-  global routing and not adopted (records reach-1 and update-1): u_unwrap in a fence of its own
-  within the core clock's reach (142 crossings, but 1,214 overflows at the c1 to c2 gap, and 108
-  with that gap widened to 90 um, with setup 1.5 ns worse); and the update held in channel B (42
-  crossings, 62,970 overflows, since its nets to channel A's units then all cross the row). The
-  update's cells have to be split between the channels by their connections.
-- Global routing: 109 overflows in release 1.1 (88 in release 1.0), most at channel B's mouth
-  beside the front end's fence and at the north mouth of the c1 to c2 gap.
-- Core clock tree: 4.570 ns insertion and 1.871 ns skew at ss on release 1.1's extracted final
-  database, against 3.957 ns and 0.965 ns at release 1.0's tree stage; the trunks are routed round
+- Setup in the current flow: run rc-7 misses by 1.658 ns at ss on three u_err0 port-1 capture
+  paths (pending row marlin_sle:slack). Global placement put those capture flops in channel A,
+  across row R2 from the macro's port-1 pins, and the buffering round's new segment on the worst of
+  them was routed round the row again with 915 fF on it (record "Release candidate rc-7"). At
+  rc-7's global placement 225 SRAM capture flops lie more than 100 um from their pins.
+- Detours across SRAM row R2: 54 nets in rc-7 carry more than 1 mm of wire beyond what their pins
+  need (`flow/net_detours.py`, runs/rc-7/detours.txt), against 128 in release 1.1. Global placement
+  puts 192 nets straight across the row (`flow/row_crossings.py`), most of them from the 8:1
+  table-read multiplexer, whose mux4 cells take words from both channels (record eco-buffer-1). A
+  register per side of the row took that to 74, but the placer put the channel-B register at the
+  c1 to c2 gap's north mouth and global routing overflowed at 2,123 places, so the RTL change was
+  taken back (record "RTL freeze"). Held in their channels while global placement ran, the three
+  registers gave 77 crossings and 100 overflows (run rtl-table-2), but that run's first ECO round
+  stopped on 8 routing violations it could not clear.
+- Electrical: 234 slew and 11 capacitance misses at ss in rc-7, against 625 and 23 in release 1.1.
+  The worst is on the failing setup path above.
+- Antennas: 30 nets in rc-7, against 137 in release 1.1. They were not traced.
+- Global routing: 104 overflows in rc-7, 109 in release 1.1, most at channel B's mouth beside the
+  front end's fence and at the north mouth of the c1 to c2 gap.
+- Core clock tree: 3.970 ns insertion and 1.318 ns skew at ss on rc-7's extracted final database
+  (4.570 ns and 1.871 ns in release 1.1), against 3.5 ns and 0.7 ns; the trunks are routed round
   the SRAMs on met3 and met4, and stages at the bends do not help (record tree-5). u_unwrap lies
   beyond the 3.6 mm reach from the core clock pin (390 cells in release 1.0's placement,
-  `flow/reach_count.py`). Three port registers sit more than 500 ps from the mean; giving them
-  leaves of their own from mids up to 600 um away made them later.
-- Antennas: 137 nets in release 1.1, 148 of their 155 failing pins and layers on met3 and met4,
-  20 of the pins SRAM inputs. The pins that are left need ten diodes or more; a buffer beside each
-  was tried (run antenna-2) but could not be judged.
+  `flow/reach_count.py`). The port registers and clock-pin slew now pass (rc-7).
 - Sign-off's routing check does not see shorts with an SRAM's obstruction: it read 0 on release
   1.0's database, whose router report lists 6 met1 shorts with u_err0, again with signoff 1.6d
-  (run routing-retry-1), and its DRC reads the SRAM as a black box. The flow's stop on any
+  (runs routing-retry-1 and routing-retry-2), and its DRC reads the SRAM as a black box. The flow's stop on any
   violation in the router's report stands in for it (`make test-route-check` shows the check
   rejecting release 1.0's report; pending row routing_macro_shorts, a 'tool:' row).
 - Repeatability: rc-6's clock tree stage gave a different database from rc-5's and rc-3's, from the
