@@ -8,7 +8,8 @@ core scan chains that start and end beside their scan pins and register clock pi
 lane trees' inner nets (record chain-ends-1), and output registers moved beside their pins. Its
 own sign-off read SIGNOFF FAIL on slack and on the pending row for clocks, under which nothing
 failed any more. Run rc-7-recheck read the same build again with the pending rows of commit
-30f79bf. rc-7 is not a release, because setup misses at ss.
+30f79bf (``signoff run --record``, 1,462 s): SIGNOFF OPEN, 25 checks passed, with antenna, slack
+and electrical open. rc-7 is not a release, because setup misses at ss.
 
 .. list-table::
    :header-rows: 1

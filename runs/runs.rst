@@ -509,3 +509,23 @@ parasitics. Each run has a record in this folder.
      - 0 read by the check, against the router's 6 met1 shorts
      - not read
      - eco-route-1
+   * - capture-1
+     - 704f873's flow with every SRAM capture flop more than 100 um from its pin moved to it, on rc-7's chain stitching, 6 threads
+     - global routing
+     - −1.024 (global-route parasitics)
+     - −34.0
+     - −0.285 (ss), −0.195 (ff)
+     - 175
+     - not run
+     - not read
+     - rc-7
+   * - rc-7-recheck
+     - 30f79bf's pending rows on rc-7's build, ``signoff run --record``
+     - sign-off (SIGNOFF OPEN, 25 checks passed)
+     - −1.658
+     - −3.726 (3 endpoints)
+     - +0.296 (ss), +0.028 (ff)
+     - (rc-7's)
+     - (rc-7's)
+     - 765,662 (final)
+     - rc-7

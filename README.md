@@ -17,9 +17,10 @@ The flow has moved on since (record "Release candidate rc-7"). Commit 663320d ad
 round to the ECO stage, core scan chains that start and end beside their scan pins, output
 registers beside their pins and lane-tree sinks on leaf buffers. Its clean-clone run rc-7 passes the
 clocks check and cuts the slew misses from 625 to 234 and the antenna nets from 137 to 30, but
-misses setup at ss by 1.658 ns on three u_err0 port-1 capture paths, so it is not a release. The
-later commits add SRAM capture flops placed beside their pins (not yet through a routed run),
-records and pending rows.
+misses setup at ss by 1.658 ns on three u_err0 port-1 capture paths, so it is not a release. With
+the pending rows of commit 30f79bf, sign-off on rc-7's build reads SIGNOFF OPEN with 25 checks
+passed (run rc-7-recheck). The later commits add SRAM capture flops moved to their pins' side of
+the macro (not yet through a routed run), records and pending rows.
 
 The design is **not signed off**, but setup and hold are now met at every corner in both modes at
 sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC and LVS
