@@ -78,10 +78,35 @@ among them all 32 of u_err0's and u_err1's port-1 flops.
 What follows
 ------------
 
-The flow now moves each SRAM capture flop (with the enable's mux2 in front of it) beside its pin
-before placement repair (``capture_flops_to_pins`` in ``flow/place.tcl``), as the specification's
-memory section asks. That change has not been through a routed run. The buffering round should
-also check the new segments' wire after routing.
+We tried moving the capture flops to their pins at placement, on rc-7's chain stitching with the
+flow's placement, tree and global-route stages at 6 threads. The specification's memory section
+puts them at the macro's pins. Each move took the flop, and the enable's mux2 in front of it, to
+just outside the macro's edge at its pin, before placement repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing
+     - rc-7
+     - capture-1 (225 flops more than 100 um from their pins)
+     - capture-2 (96 flops beyond their macro's other edge)
+   * - Overflow
+     - 104
+     - 175
+     - 165
+   * - Wire demand (GRT-0096 total)
+     - 604,587
+     - 635,581
+     - 633,042
+   * - Setup and hold at ss
+     - −0.988 ns, −0.024 ns
+     - −1.024 ns, −0.285 ns
+     - −1.019 ns, −0.309 ns
+
+After placement every capture flop lay within 100 um of its pin in capture-1. The flops' outputs
+then carry the long wires instead, and global routing gets worse. Neither version went further,
+and neither is in the flow. The three failing paths remain for an ECO on the routed database or a
+buffering round that checks the new segments' wire after routing.
 
 Not run on rc-7: ``make handoff``. ``runs/signoff.csv`` stays from release 1.1. The picture and the
 report excerpts are in ``runs/rc-7/``.

@@ -510,7 +510,7 @@ parasitics. Each run has a record in this folder.
      - not read
      - eco-route-1
    * - capture-1
-     - 704f873's flow with every SRAM capture flop more than 100 um from its pin moved to it, on rc-7's chain stitching, 6 threads
+     - 704f873 with every SRAM capture flop more than 100 um from its pin moved to it (not committed), on rc-7's chain stitching, 6 threads
      - global routing
      - −1.024 (global-route parasitics)
      - −34.0
@@ -528,4 +528,14 @@ parasitics. Each run has a record in this folder.
      - (rc-7's)
      - (rc-7's)
      - 765,662 (final)
+     - rc-7
+   * - capture-2
+     - as capture-1, moving only the 96 capture flops beyond their macro's other edge
+     - global routing
+     - −1.019 (global-route parasitics)
+     - −69.4
+     - −0.309 (ss), −0.185 (ff)
+     - 165
+     - not run
+     - not read
      - rc-7

@@ -19,8 +19,8 @@ registers beside their pins and lane-tree sinks on leaf buffers. Its clean-clone
 clocks check and cuts the slew misses from 625 to 234 and the antenna nets from 137 to 30, but
 misses setup at ss by 1.658 ns on three u_err0 port-1 capture paths, so it is not a release. With
 the pending rows of commit 30f79bf, sign-off on rc-7's build reads SIGNOFF OPEN with 25 checks
-passed (run rc-7-recheck). The later commits add SRAM capture flops moved to their pins' side of
-the macro (not yet through a routed run), records and pending rows.
+passed (run rc-7-recheck). The later commits change records, documents, pending rows and a probe
+script, which no build stage reads.
 
 The design is **not signed off**, but setup and hold are now met at every corner in both modes at
 sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC and LVS
@@ -175,7 +175,9 @@ run. In short:
   paths (pending row marlin_sle:slack). Global placement put those capture flops in channel A,
   across row R2 from the macro's port-1 pins, and the buffering round's new segment on the worst of
   them was routed round the row again with 915 fF on it (record "Release candidate rc-7"). At
-  rc-7's global placement 225 SRAM capture flops lie more than 100 um from their pins.
+  rc-7's global placement 225 SRAM capture flops lie more than 100 um from their pins. Moving
+  them to their pins at placement raised global-route overflow from 104 to 165 or 175 (runs
+  capture-1 and capture-2), so the flow does not do it.
 - Detours across SRAM row R2: 54 nets in rc-7 carry more than 1 mm of wire beyond what their pins
   need (`flow/net_detours.py`, runs/rc-7/detours.txt), against 128 in release 1.1. Global placement
   puts 192 nets straight across the row (`flow/row_crossings.py`), most of them from the 8:1
