@@ -22,11 +22,11 @@ the pending rows of commit 30f79bf, sign-off on rc-7's build reads SIGNOFF OPEN 
 passed (run rc-7-recheck). The later commits change records, documents, pending rows and a probe
 script, which no build stage reads.
 
-The design is **not signed off**, but setup and hold are now met at every corner in both modes at
-sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC and LVS
-among them. Three checks stay open, each in `signoff/pending` with its figure: 625 slew and 23
-capacitance misses, 137 antenna nets, and three port registers up to 0.873 ns from the mean core_clk
-arrival with one clock pin at 184 ps at tt. The core clock tree misses its insertion and skew
+The design is **not signed off**. In release 1.1, setup and hold are met at every corner in both
+modes at sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC
+and LVS among them. Three checks stayed open: 625 slew and 23 capacitance misses, 137 antenna nets,
+and three port registers up to 0.873 ns from the mean core_clk arrival with one clock pin at 184 ps
+at tt. `signoff/pending` now carries run rc-7's figures, with release 1.1's beside them. The core clock tree misses its insertion and skew
 targets at ss. Run rc-6's own `make signoff` read SIGNOFF FAIL, on one item only: the pending row
 for slack, under which nothing failed any more, had to be removed. With the row removed (commit
 0f576d6), `signoff run` on the same build read SIGNOFF OPEN, with 25 checks passed (run
@@ -96,7 +96,7 @@ view (paths through SRAM pins, power, IR drop) are estimates.
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | held by the floorplan check | |
 | Final utilization | reported | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.56% (70,084 cells of 765,662 um² and the SRAMs) | 47.39% (rc-3) |
 | Power and IR drop | drop ≤ 3% | 173.2 mW (estimate), 0.56% | 173.8 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
-| CI time | 20 minutes | 7 minutes 21 seconds on a clean clone of 3edd881, with an empty HOME, beside a release run; 9 minutes 21 seconds (cac9238) on a quiet machine | 8 minutes 5 seconds on a clean clone of 70a95c2 (HEAD's flow), beside other runs | 9 minutes 24 seconds (a6b41b1, quiet machine) |
+| CI time | 20 minutes | 9 minutes 21 seconds on a clean clone of cac9238, with an empty HOME on a quiet machine | 6 minutes 46 seconds on a clean clone of f36010d, with an empty HOME on a quiet machine; 7 minutes 21 seconds (3edd881) beside a release run | 9 minutes 24 seconds (a6b41b1, quiet machine) |
 
 ## Layout of the repository
 
