@@ -98,3 +98,6 @@ set route_buffer_master sky130_fd_sc_hd__buf_8
 # round then reached only -1.972 ns, since the buffers' new segments were routed round the rows again
 # (status[3] behind 0.47 pF on one of them; run eco-buffer-1).
 set route_buffer_slack 0.5
+# Half-width (um) of the route corridor that each buffered piece keeps over its part of the old wire
+# (guide_corridors in flow/route_buffers.tcl), before it is taken out to the global-routing cells
+set route_corridor_halo 3.0

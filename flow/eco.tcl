@@ -68,6 +68,7 @@ proc antenna_passes {} {
         check_placement -verbose
         puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
         global_route -end_incremental -allow_congestion
+        puts "ECO round $round, antenna pass $pass: [guide_corridors] buffered nets routed in corridors"
         route_eco ${prefix}_drc_antenna_$pass.rpt $stage_log $no_access
     }
 }
@@ -127,6 +128,7 @@ if {$buffering} {
     check_placement -verbose
     puts "ECO round $round: [destroy_touched $before] nets touched by buffering"
     global_route -end_incremental -allow_congestion
+    puts "ECO round $round: [guide_corridors] buffered nets routed in corridors over their old wire"
     route_eco ${prefix}_drc.rpt $stage_log $no_access
     antenna_passes
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"

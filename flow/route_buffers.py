@@ -20,6 +20,8 @@
 #   net NAME
 #   buffer ID PARENT X_UM Y_UM          PARENT is 'root' or an earlier buffer's ID of the same net
 #   load ID INSTANCE PIN                a load that moves to buffer ID's output
+#   wire ID X0 Y0 X1 Y1                 a box of the old wire that the piece driven by ID ('root':
+#                                       the net's driver) keeps as its route corridor
 import collections
 import heapq
 import math
@@ -213,24 +215,29 @@ def plan_net(net, factor):
         return None, "short"
     # Top down: buffers in order from the driver, each with its parent buffer and its loads
     buffers = []  # [number, parent number or 'root', x, y, loads]
+    wires = collections.defaultdict(list)  # 'root' or buffer number: the wire's pieces that it drives
     stack = [(child, "root") for child in children.get(root, [])]
     while stack:
         point, owner = stack.pop()
         above = parent[point]
         edge = length(point, above)
+        start = above
         for walked in sorted(cuts.get(point, []), reverse=True):
             fraction = walked / edge if edge else 0
             x = round(point[0] + (above[0] - point[0]) * fraction)
             y = round(point[1] + (above[1] - point[1]) * fraction)
             if over_macro(x, y):
                 x, y = point
+            wires[owner].append((start, (x, y)))
+            start = (x, y)
             buffers.append([len(buffers), owner, x, y, []])
             owner = len(buffers) - 1
+        wires[owner].append((start, point))
         if owner != "root":
             buffers[owner][4].extend(loads_at.get(point, []))
         for child in children.get(point, []):
             stack.append((child, owner))
-    return buffers, None
+    return (buffers, wires), None
 
 
 # Each line names a net, and for an antenna miss also the factor by which its worst ratio exceeds
@@ -258,7 +265,7 @@ with open(os.environ["BUFFER_PLAN"], "w") as out:
         if reason:
             skipped[reason] += 1
             continue
-        buffers = planned
+        buffers, wires = planned
         # Buffers whose subtree holds no load are left out; their children take their parent
         has_load = {}
         for number, owner, x, y, terms in reversed(buffers):
@@ -285,5 +292,14 @@ with open(os.environ["BUFFER_PLAN"], "w") as out:
             out.write(f"buffer {number} {owner} {x / dbu:.3f} {y / dbu:.3f}\n")
             for term in terms:
                 out.write(f"load {number} {term.getInst().getName()} {term.getMTerm().getName()}\n")
+        # The wire that each piece drives, for its route corridor: the root's and each kept
+        # buffer's (a buffer left out drives no load, so its wire is dropped)
+        for owner, pieces in wires.items():
+            if owner != "root" and owner not in remap:
+                continue
+            piece = "root" if owner == "root" else remap[owner]
+            for a, b in pieces:
+                out.write(f"wire {piece} {min(a[0], b[0]) / dbu:.3f} {min(a[1], b[1]) / dbu:.3f} "
+                          f"{max(a[0], b[0]) / dbu:.3f} {max(a[1], b[1]) / dbu:.3f}\n")
 print(f"route_buffers: {len(names)} nets named, {planned_nets} planned with {planned_buffers} buffers; "
       f"left: {dict(skipped)}")
