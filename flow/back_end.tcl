@@ -101,3 +101,5 @@ set route_buffer_slack 0.5
 # Half-width (um) of the route corridor that each buffered piece keeps over its part of the old wire
 # (guide_corridors in flow/route_buffers.tcl), before it is taken out to the global-routing cells
 set route_corridor_halo 3.0
+# Passes of driver upsizing in the sizing round (upsize_drivers in flow/eco.tcl), one drive step each
+set eco_upsize_passes 3

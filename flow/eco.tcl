@@ -90,10 +90,75 @@ set sizing_only [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
 # straight over an SRAM row where the route goes round it: in rc-6, three repair rounds left 637
 # slew misses, worst 5.79 ns behind 3.7 mm of wire (record "Release 1.1, run rc-6").
 set buffering [expr {[info exists ::env(ECO_BUFFER)] && $::env(ECO_BUFFER)}]
+# The second buffering round (ECO_BUFFER_ROOT=1) comes after a sizing round has stepped up every
+# driver that it could. A net still missing its limit with less wire than a span then hangs on a
+# driver that has no larger size (12 nets in run eco-upsize-1: flops at _4, a222oi_1, nand4_4, an
+# SRAM's dout1[8]), and gets one buffer at its driver.
 
 lassign [summary "round $round, before"] worst misses
 set violations [check_antennas -report_file ${prefix}_antenna_before.rpt]
 puts "ECO round $round: $violations antenna nets on the routed input"
+
+# Drivers of the nets that still miss a slew or capacitance limit, each stepped up to the next drive
+# strength of its own cell family, up to eco_upsize_passes times. After the buffering round, most such
+# nets are shorter than a buffering span but hang on a small cell: wire25130 (a clkbuf_1 from repair
+# before routing) drove its routed net at 2.71 ns of slew in run eco-corridor-1. Drivers of clock
+# nets, macros and don't-touch cells keep their size. Returns the number of cells resized.
+proc upsize_drivers {report_file} {
+    global eco_upsize_passes dont_use
+    set resized 0
+    for {set pass 0} {$pass < $eco_upsize_passes} {incr pass} {
+        sta::redirect_file_begin $report_file
+        report_check_types -max_slew -max_capacitance -violators
+        sta::redirect_file_end
+        set changed 0
+        foreach name [electrical_nets $report_file -1e30] {
+            set net [[ord::get_db_block] findNet $name]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+                if {[llength [get_property [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]] clocks]]} continue
+                if {![regexp {^(.*)_(\d+)$} $master -> family size]} continue
+                set best ""
+                # A family's sizes are the same function with the same pins (buf_2 to buf_16)
+                foreach cell [get_lib_cells */${family}_*] {
+                    set other [get_name $cell]
+                    if {![regexp {^(.*)_(\d+)$} $other -> other_family other_size]} continue
+                    if {$other_family ne $family || $other_size <= $size} continue
+                    set barred 0
+                    foreach pattern $dont_use { if {[string match $pattern $other]} { set barred 1 } }
+                    if {$barred} continue
+                    if {$best eq "" || $other_size < [lindex $best 1]} { set best [list $other $other_size] }
+                }
+                if {$best eq ""} continue
+                puts "ECO upsizing: [$inst getName] $master -> [lindex $best 0]"
+                replace_cell [$inst getName] [lindex $best 0]
+                incr changed
+            }
+        }
+        puts "ECO upsizing, pass $pass: $changed drivers stepped up"
+        incr resized $changed
+        if {$changed == 0} break
+    }
+    return $resized
+}
+
+# Worst setup slack at the slow corner from report_checks (a fresh search), with its endpoint
+proc report_worst_setup {} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -format end -digits 4
+    set text [sta::redirect_string_end]
+    # One endpoint for each path group; the least slack of them
+    set worst ""
+    foreach {- endpoint slack} [regexp -all -inline -line {^(\S+) \([^)]*\)\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)$} $text] {
+        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $endpoint] }
+    }
+    if {$worst ne ""} { return $worst }
+    if {[string match "*No paths found*" $text]} { return [list 1e30 none] }
+    error "report_worst_setup: unread report_checks output: $text"
+}
 
 # The fence has placed the front end; new cells are now legalized next to their pins, inside it or
 # out (repair_antennas legalizes its diodes itself and knows no fence)
@@ -118,8 +183,9 @@ if {$buffering} {
         set net [[ord::get_db_block] findNet $name]
         if {$net ne "NULL" && ![slack_at_least $net $route_buffer_slack]} { dict unset factors $name }
     }
+    set root_buffers [expr {[info exists ::env(ECO_BUFFER_ROOT)] && $::env(ECO_BUFFER_ROOT) ? 1 : 0}]
     set added [buffer_routes $::env(ECO_DB) $nets $factors $route_buffer_span $route_buffer_master ROUTE_BUFFER_$round \
-        ${prefix}_buffer]
+        ${prefix}_buffer $root_buffers]
     puts "ECO round $round: [llength $nets] nets with slew or capacitance misses and [dict size $factors] antenna nets, $added buffers along their routes"
     set locked [lock_unchanged $masters]
     puts "ECO round $round: [free_no_access $free_cells] cells freed after DRT-1231, [pad_moving] cells padded"
@@ -133,9 +199,16 @@ if {$buffering} {
     antenna_passes
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 } elseif {$sizing_only} {
-    if {$worst < 0} {
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
-            -skip_buffer_removal -skip_size_down
+    if {$worst < 0 || $misses > 0} {
+        if {$misses > 0} { puts "ECO round $round: [upsize_drivers ${prefix}_electrical_upsize.rpt] drivers stepped up" }
+        # From report_checks: after replace_cell on eco-corridor-1's round-3 input, worst_slack read
+        # -5.125 ns where report_checks found no path below -1 ns
+        set setup [lindex [report_worst_setup] 0]
+        puts "ECO round $round: setup $setup ns at the slow corner after upsizing"
+        if {$setup < 0} {
+            repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+                -skip_buffer_removal -skip_size_down
+        }
         # Hold misses left by the rounds before (the buffering round's shorter wires make some paths
         # faster: u_regport/ack_toggle_q at -0.065 ns at ff in run eco-buffer-2) get delay buffers,
         # which stay local to their endpoints
@@ -151,9 +224,11 @@ if {$buffering} {
         unlock $locked
         check_placement -verbose
         summary "round $round, sized on the extracted parasitics"
-        puts "ECO round $round: [destroy_touched $before] nets touched by sizing"
+        set touched [destroy_touched $before]
+        puts "ECO round $round: $touched nets touched by sizing"
         global_route -end_incremental -allow_congestion
-        route_eco ${prefix}_drc.rpt $stage_log $no_access
+        # A round that changed nothing has nothing to route (the last sizing round of run eco-root-1)
+        if {$touched > 0} { route_eco ${prefix}_drc.rpt $stage_log $no_access }
     }
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 } elseif {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {

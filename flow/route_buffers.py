@@ -1,6 +1,6 @@
 # Buffer places along the routed wire of long nets, for the ECO stage's buffering round
 #
-#   BUFFER_DB=routed.odb BUFFER_NETS=nets.txt BUFFER_PLAN=plan.txt BUFFER_SPAN=700 \
+#   BUFFER_DB=routed.odb BUFFER_NETS=nets.txt BUFFER_PLAN=plan.txt BUFFER_SPAN=700 [BUFFER_ROOT=1] \
 #       openroad -python -no_init -exit flow/route_buffers.py
 #
 # Design repair buffers a net along a Steiner tree of its pins. A net with pins on both edges of an
@@ -46,6 +46,8 @@ odb.read_db(db, os.environ["BUFFER_DB"])
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 span = float(os.environ["BUFFER_SPAN"]) * dbu
+# BUFFER_ROOT=1: a named net (not an antenna one) that needs no cut gets one buffer at its driver
+root_buffers = os.environ.get("BUFFER_ROOT") == "1"
 
 macros = []
 for inst in block.getInsts():
@@ -212,7 +214,13 @@ def plan_net(net, factor):
             run = 0
         below[above] += run + (edge - walked)
     if not cuts:
-        return None, "short"
+        if not root_buffers or factor is not None:
+            return None, "short"
+        # A net whose wire needs no cut but still misses its limit hangs on a driver that cannot
+        # drive it (a macro pin, a flop or a gate at its largest size): one buffer at the driver
+        # takes every load and the whole wire
+        return ([[0, "root", root[0], root[1], list(loads)]],
+                {0: [(parent[p], p) for p in needed if parent[p] is not None]}), None
     # Top down: buffers in order from the driver, each with its parent buffer and its loads
     buffers = []  # [number, parent number or 'root', x, y, loads]
     wires = collections.defaultdict(list)  # 'root' or buffer number: the wire's pieces that it drives

@@ -50,8 +50,9 @@ proc antenna_factors {report} {
 # Runs the planner on the database file that this session read (unchanged so far) and makes the
 # plan's edits (nets with antenna factors get shorter pieces), naming new cells from prefix and writing the net list and plan to files_nets.txt and
 # files_plan.txt: a buffer of the given master at each place, driven by the net or by an earlier
-# buffer, with the plan's loads moved to its output. Returns the number of buffers.
-proc buffer_routes {db_file nets factors span master prefix files} {
+# buffer, with the plan's loads moved to its output. With root_buffers, a named net that needs no
+# cut gets one buffer at its driver. Returns the number of buffers.
+proc buffer_routes {db_file nets factors span master prefix files {root_buffers 0}} {
     set names_file ${files}_nets.txt
     set plan_file ${files}_plan.txt
     # By database name, so that a net on both lists is named once, with its antenna factor
@@ -67,7 +68,7 @@ proc buffer_routes {db_file nets factors span master prefix files} {
     dict for {name factor} $requests { puts $file [string trim "$name $factor"] }
     close $file
     puts [exec env BUFFER_DB=$db_file BUFFER_NETS=$names_file BUFFER_PLAN=$plan_file BUFFER_SPAN=$span \
-        openroad -python -no_init -exit flow/route_buffers.py 2>@1]
+        BUFFER_ROOT=$root_buffers openroad -python -no_init -exit flow/route_buffers.py 2>@1]
     if {![file exists $plan_file]} { error "route_buffers: no plan $plan_file" }
 
     set block [ord::get_db_block]

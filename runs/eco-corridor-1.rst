@@ -92,5 +92,6 @@ Two pieces (ROUTE_BUFFER_2_248_net and ROUTE_BUFFER_2_517_net) were still found 
 guides across an SRAM after the diode pass. They were routed afresh by global routing, as before.
 The reason was not traced.
 
-The change went into the flow as commit "ECO buffering round: pieces routed in corridors over the
-old wire". Run rc-8 builds it from a clean clone.
+The change went into the flow at commit d925c51. Run rc-8 started from a clean clone of it and was
+stopped in its first ECO round, to make way for run rc-9, which also has the changes of record
+eco-upsize-1.
