@@ -112,9 +112,11 @@ capacitance miss on the flow's estimate, against 25 and 1 without them.
 
 What the runs leave open:
 
-- Three antenna nets and two slew misses are left after eco-root-1. Round 4's buffering passed over
-  net14669, net14667 and net14665, which broke an antenna rule on its input, because their drivers
-  have less than 0.5 ns of setup slack (``route_buffer_slack``). That filter was set before the
+- eco-root-1 leaves three antenna nets (net14665, net14667 and net14883) and one net with slew
+  misses: u_regport/net15880, 2.82 ns at u_regport/_323_/A1 and at a diode, behind the clkbuf_16
+  place15880. Round 4's buffering passed over all four, each of which missed on its input, because
+  their drivers have less than 0.5 ns of setup slack (``route_buffer_slack``; place15880 has
+  0.428 ns). That filter was set before the
   corridors existed, when a buffered piece could detour (record eco-buffer-1).
 - The last sizing round of eco-root-1 found nothing to change, and still routed the design again
   (640 s at 3 threads). Such a round now skips its routing. Run rc-9 is the first to run that.
