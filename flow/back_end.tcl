@@ -98,6 +98,10 @@ set route_buffer_master sky130_fd_sc_hd__buf_8
 # round then reached only -1.972 ns, since the buffers' new segments were routed round the rows again
 # (status[3] behind 0.47 pF on one of them; run eco-buffer-1).
 set route_buffer_slack 0.5
+# The second buffering round (ECO_BUFFER_ROOT=1) routes its pieces in corridors on a design that
+# meets setup, and takes every net that still misses: with the filter at 0.5 ns, rc-7's data kept 3
+# antenna nets and a net with 2.82 ns of slew (run eco-root-1), with it at 0 none (run eco-root-2)
+set route_buffer_slack_second 0.0
 # Half-width (um) of the route corridor that each buffered piece keeps over its part of the old wire
 # (guide_corridors in flow/route_buffers.tcl), before it is taken out to the global-routing cells
 set route_corridor_halo 3.0

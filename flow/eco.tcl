@@ -177,13 +177,14 @@ if {$buffering} {
     sta::redirect_file_begin ${prefix}_electrical_before.rpt
     report_check_types -max_slew -max_capacitance -violators
     sta::redirect_file_end
-    set nets [electrical_nets ${prefix}_electrical_before.rpt $route_buffer_slack]
+    set root_buffers [expr {[info exists ::env(ECO_BUFFER_ROOT)] && $::env(ECO_BUFFER_ROOT) ? 1 : 0}]
+    set min_slack [expr {$root_buffers ? $route_buffer_slack_second : $route_buffer_slack}]
+    set nets [electrical_nets ${prefix}_electrical_before.rpt $min_slack]
     set factors [antenna_factors ${prefix}_antenna_before.rpt]
     foreach name [dict keys $factors] {
         set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && ![slack_at_least $net $route_buffer_slack]} { dict unset factors $name }
+        if {$net ne "NULL" && ![slack_at_least $net $min_slack]} { dict unset factors $name }
     }
-    set root_buffers [expr {[info exists ::env(ECO_BUFFER_ROOT)] && $::env(ECO_BUFFER_ROOT) ? 1 : 0}]
     set added [buffer_routes $::env(ECO_DB) $nets $factors $route_buffer_span $route_buffer_master ROUTE_BUFFER_$round \
         ${prefix}_buffer $root_buffers]
     puts "ECO round $round: [llength $nets] nets with slew or capacitance misses and [dict size $factors] antenna nets, $added buffers along their routes"

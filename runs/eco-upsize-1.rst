@@ -41,6 +41,8 @@ figures in the routed rows come from ``report_check_types`` on the routed timing
 - eco-rebuffer-3 ran the same two rounds on eco-upsize-1's result, with upsizing in round 5,
   4 threads.
 - eco-root-1 did the same as eco-rebuffer-3, with root buffers in round 4, 3 threads.
+- eco-root-2 did the same as eco-root-1, with round 4's slack filter (``route_buffer_slack``) at
+  0 ns in place of 0.5 ns, 3 threads.
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +53,12 @@ figures in the routed rows come from ``report_check_types`` on the routed timing
      - eco-rebuffer-2
      - eco-rebuffer-3
      - eco-root-1
+     - eco-root-2
    * - Drivers stepped up in round 3
      - none
      - 34 (21, 11 and 2 in three passes)
      - none
+     - 34 (eco-upsize-1's)
      - 34 (eco-upsize-1's)
      - 34 (eco-upsize-1's)
    * - Slew and capacitance misses after round 3, estimate before routing
@@ -63,10 +67,12 @@ figures in the routed rows come from ``report_check_types`` on the routed timing
      - 82, 10
      - 29, 1
      - 29, 1
+     - 29, 1
    * - Setup at ss after round 3, routed timing report
      - +0.016 ns
      - +0.020 ns
      - +0.016 ns
+     - +0.020 ns
      - +0.020 ns
      - +0.020 ns
    * - Nets named in round 4 (slew or capacitance, antenna)
@@ -75,44 +81,54 @@ figures in the routed rows come from ``report_check_types`` on the routed timing
      - 29, 13
      - 11, 15
      - 11, 15
+     - 12, 19
    * - Buffers in round 4 (nets left as short)
      - not run
      - not run
      - 36 (24)
      - 35 (10)
      - 45 (0)
+     - 55 (0)
    * - Slew and capacitance misses before round 5
      - not run
      - not run
      - 72, 9
      - 25, 1
      - 2, 0
+     - 0, 0
    * - Antenna nets after round 5
      - 18 (after round 3)
      - 19 (after round 3)
      - 3
      - 4
      - 3
+     - 0 (after round 4)
    * - Setup at ss, routed timing report at the end
      - +0.016 ns
      - +0.020 ns
      - +0.015 ns
      - +0.018 ns
      - +0.018 ns
+     - not read when the run went into rc-9 (round 5 was routing); its estimate before routing was +0.018 ns
    * - Hold at ff, routed timing report at the end
      - +0.027 ns
      - +0.027 ns
      - +0.028 ns
      - +0.023 ns
      - +0.028 ns
+     - not read then; +0.027 ns by round 5's estimate
 
 Upsizing took the slew misses of the sizing round from 82 to 29 at no cost in setup. A second
 buffering round cut the antenna nets to 3 or 4. With root buffers, it left 2 slew misses and no
 capacitance miss on the flow's estimate, against 25 and 1 without them.
 
+eco-root-2 took every missing net into round 4: no slew, capacitance or antenna miss was left on
+round 5's input, whose setup at ss was −0.067 ns; round 5's repair brought its estimate to
++0.018 ns. Run rc-9 runs round 4 that way (``route_buffer_slack_second``).
+
 What the runs leave open:
 
-- eco-root-1 leaves three antenna nets (net14665, net14667 and net14883) and one net with slew
+- With round 4's filter at 0.5 ns, eco-root-1 leaves three antenna nets (net14665, net14667 and net14883) and one net with slew
   misses: u_regport/net15880, 2.82 ns at u_regport/_323_/A1 and at a diode, behind the clkbuf_16
   place15880. Round 4's buffering passed over all four, each of which missed on its input, because
   their drivers have less than 0.5 ns of setup slack (``route_buffer_slack``; place15880 has
