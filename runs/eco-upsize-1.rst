@@ -109,22 +109,24 @@ figures in the routed rows come from ``report_check_types`` on the routed timing
      - +0.015 ns
      - +0.018 ns
      - +0.018 ns
-     - not read when the run went into rc-9 (round 5 was routing); its estimate before routing was +0.018 ns
+     - +0.018 ns
    * - Hold at ff, routed timing report at the end
      - +0.027 ns
      - +0.027 ns
      - +0.028 ns
      - +0.023 ns
      - +0.028 ns
-     - not read then; +0.027 ns by round 5's estimate
+     - +0.027 ns
 
 Upsizing took the slew misses of the sizing round from 82 to 29 at no cost in setup. A second
 buffering round cut the antenna nets to 3 or 4. With root buffers, it left 2 slew misses and no
 capacitance miss on the flow's estimate, against 25 and 1 without them.
 
 eco-root-2 took every missing net into round 4: no slew, capacitance or antenna miss was left on
-round 5's input, whose setup at ss was −0.067 ns; round 5's repair brought its estimate to
-+0.018 ns. Run rc-9 runs round 4 that way (``route_buffer_slack_second``).
+round 5's input, whose setup at ss was −0.067 ns; round 5's repair brought it to +0.018 ns, and
+the routed result read +0.018 ns, with no slew or capacitance miss by ``report_check_types`` on the
+routed timing report's extraction and no antenna net. Run rc-9 runs round 4 that way
+(``route_buffer_slack_second``); it started before eco-root-2's routed figures were read.
 
 What the runs leave open:
 
