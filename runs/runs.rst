@@ -549,3 +549,73 @@ parasitics. Each run has a record in this folder.
      - not run
      - not read
      - rc-7
+   * - eco-rebuffer-1
+     - 663320d, a second buffering round and a sizing round on rc-7's ``12_eco.odb``, 4 threads
+     - sizing round's estimate
+     - −1.653 (flow's extraction)
+     - −3.874
+     - +0.026 (ff)
+     - (rc-7's)
+     - not read
+     - not read
+     - eco-corridor-1
+   * - eco-corridor-1
+     - d925c51's ECO files, rc-7's round 2 and 3 on its round-2 input, 8 threads
+     - routed timing report
+     - +0.016 (flow's extraction)
+     - 0
+     - +0.027 (ff)
+     - (rc-7's)
+     - 0 (router)
+     - not read
+     - eco-corridor-1
+   * - eco-upsize-1
+     - eco-corridor-1's round-3 input, sizing round with upsizing, 4 threads
+     - routed timing report
+     - +0.020 (flow's extraction)
+     - 0
+     - +0.027 (ff)
+     - (rc-7's)
+     - 0 (router)
+     - not read
+     - eco-upsize-1
+   * - eco-rebuffer-2
+     - eco-corridor-1's result, a second buffering round with corridors and a sizing round, 3 threads
+     - routed timing report
+     - +0.015 (flow's extraction)
+     - 0
+     - +0.028 (ff)
+     - (rc-7's)
+     - 0 (router)
+     - not read
+     - eco-upsize-1
+   * - eco-rebuffer-3
+     - eco-upsize-1's result, a second buffering round and a sizing round with upsizing, 4 threads
+     - routed timing report
+     - +0.018 (flow's extraction)
+     - 0
+     - +0.023 (ff)
+     - (rc-7's)
+     - 0 (router)
+     - not read
+     - eco-upsize-1
+   * - eco-root-1
+     - as eco-rebuffer-3, with root buffers, 3 threads
+     - routed timing report
+     - +0.018 (flow's extraction)
+     - 0
+     - +0.028 (ff)
+     - (rc-7's)
+     - 0 (router)
+     - not read
+     - eco-upsize-1
+   * - eco-root-2
+     - as eco-root-1, with the second round's slack filter at 0 ns, 3 threads
+     - routed timing report
+     - +0.018 (flow's extraction)
+     - 0
+     - +0.027 (ff)
+     - (rc-7's)
+     - 0 (router)
+     - not read
+     - eco-upsize-1
