@@ -619,3 +619,23 @@ parasitics. Each run has a record in this folder.
      - 0 (router)
      - not read
      - eco-upsize-1
+   * - rc-8
+     - d925c51, clean clone, 8 threads, ``make signoff``
+     - stopped in ECO round 0, to make way for rc-9
+     - not read
+     - not read
+     - not read
+     - 104
+     - 0 (router)
+     - not read
+     - eco-corridor-1
+   * - rc-9
+     - 9afff75, clean clone, 12 threads, ``make signoff``
+     - sign-off, stopped by the session's landing before its verdict
+     - +0.018
+     - 0
+     - +0.229 (ss), +0.027 (ff)
+     - 104
+     - 0 (router)
+     - not read
+     - rc-9

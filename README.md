@@ -13,20 +13,22 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 empty build folder, then `make handoff` (record "Release 1.1, run rc-6"). The figures in this README
 come from that run unless a row names another.
 
-The flow has moved on since (record "Release candidate rc-7"). Commit 663320d adds a buffering
-round to the ECO stage, core scan chains that start and end beside their scan pins, output
-registers beside their pins and lane-tree sinks on leaf buffers. Its clean-clone run rc-7 passes the
-clocks check and cuts the slew misses from 625 to 234 and the antenna nets from 137 to 30, but
-misses setup at ss by 1.658 ns on three u_err0 port-1 capture paths, so it is not a release. With
-the pending rows of commit 30f79bf, sign-off on rc-7's build reads SIGNOFF OPEN with 25 checks
-passed (run rc-7-recheck). The later commits change records, documents, pending rows and a probe
-script, which no build stage reads.
+The flow has moved on since. Run rc-7 (commit 663320d, record "Release candidate rc-7") added a
+buffering round to the ECO stage and closed the clocks check, but missed setup at ss by 1.658 ns.
+Commit 9afff75 routes each buffered piece in a corridor over its old wire (record eco-corridor-1),
+steps up the drivers of nets that still miss a limit, and runs a second buffering and sizing round
+(record eco-upsize-1). Its clean-clone run rc-9 (record "Release candidate rc-9") meets setup and
+hold at every corner in both modes at sign-off (+0.018 ns of setup at ss, +0.027 ns of hold at ff),
+passes the antenna check with no net left, and has no slew miss. Electrical fails on one pin:
+u_corr_odd's SRAM output dout0[17] drives 28.17 fF against the macro's 27.56 fF at ss. The run was
+stopped by the session's landing before its sign-off ended, so it has no verdict, no
+runs/signoff.csv and no own checks, and it is not a release.
 
 The design is **not signed off**. In release 1.1, setup and hold are met at every corner in both
 modes at sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC
 and LVS among them. Three checks stayed open: 625 slew and 23 capacitance misses, 137 antenna nets,
 and three port registers up to 0.873 ns from the mean core_clk arrival with one clock pin at 184 ps
-at tt. `signoff/pending` now carries run rc-7's figures, with release 1.1's beside them. The core clock tree misses its insertion and skew
+at tt. `signoff/pending` now carries run rc-9's one electrical miss, with the earlier runs' figures beside it. The core clock tree misses its insertion and skew
 targets at ss. Run rc-6's own `make signoff` read SIGNOFF FAIL, on one item only: the pending row
 for slack, under which nothing failed any more, had to be removed. With the row removed (commit
 0f576d6), `signoff run` on the same build read SIGNOFF OPEN, with 25 checks passed (run
@@ -64,7 +66,9 @@ the synthesized netlist by 27 cells.
 
 Figures name the run that made them; the runs are in `runs/runs.rst` and their records beside it.
 Run rc-6 is release 1.1 (commit f844f21, clean clone, 8 threads); its sign-off is the `signoff run`
-inside its `make signoff`, and its own checks ran there too. The column "Before" gives release 1.0
+inside its `make signoff`, and its own checks ran there too. Run rc-9's sign-off did not finish,
+so it has no column here: its setup, hold, electrical and antenna figures are in the first section
+and in its record. The column "Before" gives release 1.0
 (run rc-3) or a better figure from another run. Figures that rest on the SRAM's typical-only Liberty
 view (paths through SRAM pins, power, IR drop) are estimates.
 
@@ -171,15 +175,14 @@ run. In short:
 - Release 1.1 is not signed off (record "Release 1.1, run rc-6"). Timing is met, with 12 ps of
   setup at ss and 4 ps of hold at ff, both on the SRAM's typical-only view, so neither margin covers
   that view's error.
-- Setup in the current flow: run rc-7 misses by 1.658 ns at ss on three u_err0 port-1 capture
-  paths (pending row marlin_sle:slack). Global placement put those capture flops in channel A,
-  across row R2 from the macro's port-1 pins, and the buffering round's new segment on the worst of
-  them was routed round the row again with 915 fF on it (record "Release candidate rc-7"). At
-  rc-7's global placement 225 SRAM capture flops lie more than 100 um from their pins. Moving
-  them to their pins at placement raised global-route overflow from 104 to 165 or 175 (runs
-  capture-1 and capture-2), so the flow does not do it.
-- Detours across SRAM row R2: 54 nets in rc-7 carry more than 1 mm of wire beyond what their pins
-  need (`flow/net_detours.py`, runs/rc-7/detours.txt), against 128 in release 1.1. Global placement
+- Setup in the current flow: met at sign-off in run rc-9 (+0.018 ns at ss, 42 of 42 slack items).
+  Run rc-7 had missed by 1.658 ns on three u_err0 port-1 capture paths. The buffering round's new
+  segment there had been routed round SRAM row R2 with 915 fF on it, and the route corridors cure
+  that (record eco-corridor-1). The capture flops still lie across row R2 from their pins (225 SRAM
+  capture flops more than 100 um from their pins at rc-7's global placement; moving them raised
+  global-route overflow, runs capture-1 and capture-2).
+- Detours across SRAM row R2: 4 nets in rc-9 carry more than 1 mm of wire beyond what their pins
+  need (`flow/net_detours.py`, runs/rc-9/detours.txt), against 54 in rc-7 and 128 in release 1.1. Global placement
   puts 192 nets straight across the row (`flow/row_crossings.py`), most of them from the 8:1
   table-read multiplexer, whose mux4 cells take words from both channels (record eco-buffer-1). A
   register per side of the row took that to 74, but the placer put the channel-B register at the
@@ -187,10 +190,15 @@ run. In short:
   taken back (record "RTL freeze"). Held in their channels while global placement ran, the three
   registers gave 77 crossings and 100 overflows (run rtl-table-2), but that run's first ECO round
   stopped on 8 routing violations it could not clear.
-- Electrical: 234 slew and 11 capacitance misses at ss in rc-7, against 625 and 23 in release 1.1.
-  The worst is on the failing setup path above.
-- Antennas: 30 nets in rc-7, against 137 in release 1.1. They were not traced.
-- Global routing: 104 overflows in rc-7, 109 in release 1.1, most at channel B's mouth beside the
+- Electrical: one capacitance miss at ss in rc-9 (u_corr_odd/u_macro/dout0[17], 28.17 fF against
+  27.56 fF), no slew miss; 234 and 11 in rc-7, 625 and 23 in release 1.1. The flow's extraction read
+  that pin under its limit (record rc-9).
+- Antennas: none in rc-9 (30 in rc-7, 137 in release 1.1).
+- Sign-off of rc-9 did not finish: mutants, gatesim, power, ir, drc, lvs, clocks and the other checks
+  after slack had not reported when the session's landing stopped it, and the own checks did not run.
+- ECO round 0's rerouting takes setup from +0.043 ns to −10.722 ns in rc-7 and rc-9 (round 1
+  recovers it): wire25053, a clkbuf_1 from design repair, drives 0.919 pF once routed. Not changed.
+- Global routing: 104 overflows in rc-7 and rc-9, 109 in release 1.1, most at channel B's mouth beside the
   front end's fence and at the north mouth of the c1 to c2 gap.
 - Core clock tree: 3.970 ns insertion and 1.318 ns skew at ss on rc-7's extracted final database
   (4.570 ns and 1.871 ns in release 1.1), against 3.5 ns and 0.7 ns; the trunks are routed round
