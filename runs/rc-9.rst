@@ -14,7 +14,7 @@ Up to round 2's input, rc-9 repeated rc-7 figure for figure: the same 553 slew m
 of 664 buffers on 244 nets. From there on it repeated runs eco-corridor-1, eco-upsize-1 and
 eco-root-2 figure for figure, at 12 threads against their 8, 4 and 3.
 
-The session's landing stopped the run inside its sign-off, about 20 minutes after the GDS was
+The session's landing stopped the run inside its sign-off, about 25 minutes after the GDS was
 written. The sign-off lines below are those that ``signoff run`` had printed by then, inside
 ``make signoff``. The run wrote no report.json and no runs/signoff.csv. Its verdict was not reached,
 and the own checks after it did not run.
@@ -59,12 +59,13 @@ and the own checks after it did not run.
      - 4,100 mm
      - 3,965 mm
 
-Checks that had passed by the stop: design, size, structure, bench, equiv, crossings, antenna,
-placement, coverage, grid, parasitics, slack and corners (lock, frozen and rebuilt: not
-applicable). Electrical failed on one item in each mode, the capacitance at u_corr_odd's dout0[17]
-at ss. Not finished at the stop: mutants, gatesim, macros, routing, power, ir, drc, lvs, clocks,
-sdc, constrained, exceptions, goals and the rest, and the own checks (clock tree, scan shift,
-four-state, Gray bus, utilization, random start).
+Checks that had passed when the record was written (906 s into the sign-off): design, size,
+structure, bench, equiv, crossings, antenna, placement, coverage, grid, parasitics, slack, corners,
+macros, exceptions, constrained, clocks (40 of 40 items), sdc, gatesim, power, routing, rtl, mutants
+and ir. Lock, frozen and rebuilt were not applicable. Electrical failed on one item in each mode,
+the capacitance at u_corr_odd's dout0[17] at ss. Not finished: drc, lvs, goals and the remaining
+items, and the own checks after the sign-off (clock tree, scan shift, four-state, Gray bus,
+utilization, random start).
 
 The one miss
 ------------
