@@ -59,12 +59,12 @@ and the own checks after it did not run.
      - 4,100 mm
      - 3,965 mm
 
-Checks that had passed when the record was written (906 s into the sign-off): design, size,
+Checks that had passed when the record was last written (1,133 s into the sign-off): design, size,
 structure, bench, equiv, crossings, antenna, placement, coverage, grid, parasitics, slack, corners,
-macros, exceptions, constrained, clocks (40 of 40 items), sdc, gatesim, power, routing, rtl, mutants
-and ir. Lock, frozen and rebuilt were not applicable. Electrical failed on one item in each mode,
-the capacitance at u_corr_odd's dout0[17] at ss. Not finished: drc, lvs, goals and the remaining
-items, and the own checks after the sign-off (clock tree, scan shift, four-state, Gray bus,
+macros, exceptions, constrained, clocks (40 of 40 items), sdc, gatesim, power, routing, rtl, mutants,
+ir and lvs (10 of 10 items). Lock, frozen and rebuilt were not applicable. Electrical failed on one
+item in each mode, the capacitance at u_corr_odd's dout0[17] at ss. Not finished: drc, goals and the
+remaining items, and the own checks after the sign-off (clock tree, scan shift, four-state, Gray bus,
 utilization, random start).
 
 The one miss

@@ -19,8 +19,8 @@ Commit 9afff75 routes each buffered piece in a corridor over its old wire (recor
 steps up the drivers of nets that still miss a limit, and runs a second buffering and sizing round
 (record eco-upsize-1). Its clean-clone run rc-9 (record "Release candidate rc-9") meets setup and
 hold at every corner in both modes at sign-off (+0.018 ns of setup at ss, +0.027 ns of hold at ff),
-passes the antenna and clocks checks with no net left, has no slew miss, and passes 24 checks
-in all by the time it was stopped. Electrical fails on one pin:
+passes the antenna and clocks checks with no net left, has no slew miss, and passes 25 checks
+in all, LVS among them, by the time it was stopped. Electrical fails on one pin:
 u_corr_odd's SRAM output dout0[17] drives 28.17 fF against the macro's 27.56 fF at ss. The run was
 stopped by the session's landing before its sign-off ended, so it has no verdict, no
 runs/signoff.csv and no own checks, and it is not a release.
@@ -195,7 +195,7 @@ run. In short:
   27.56 fF), no slew miss; 234 and 11 in rc-7, 625 and 23 in release 1.1. The flow's extraction read
   that pin under its limit (record rc-9).
 - Antennas: none in rc-9 (30 in rc-7, 137 in release 1.1).
-- Sign-off of rc-9 did not finish: drc, lvs, goals and the remaining items had not reported when
+- Sign-off of rc-9 did not finish: drc, goals and the remaining items had not reported when
   the session's landing stopped it, and the own checks did not run.
 - ECO round 0's rerouting takes setup from +0.043 ns to −10.722 ns in rc-7 and rc-9 (round 1
   recovers it): wire25053, a clkbuf_1 from design repair, drives 0.919 pF once routed. Not changed.
