@@ -271,7 +271,8 @@ $(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl flow/reroute.t
 	$(call run_stage,11_antenna,$(RUN_OPENROAD) flow/antenna.tcl)
 
 # Two ECO rounds, then twice a buffering round and a sizing round (the second buffering round also
-# puts a buffer at the driver of a short net that still misses its limit), each on parasitics
+# puts a buffer at the driver of a short net that still misses its limit, and it and the last sizing
+# round read the SRAM's output limits with a margin, sram_cap_margin in flow/back_end.tcl), each on parasitics
 # extracted in a session of its own, then the routed timing report on the result. A round that stops on DRT-1231 runs again,
 # up to three times, with the cells that it named freed (flow/reroute.tcl). A round whose routing ends with violations
 # routes their nets and their neighbours again, and stops if any remain.
@@ -311,12 +312,12 @@ $(BUILD)/12_eco_4.odb: $(BUILD)/12_eco_3.odb $(ECO_DEPS)
 
 $(BUILD)/12_eco_5.odb: $(BUILD)/12_eco_4.odb $(ECO_DEPS) flow/route_buffers.tcl flow/route_buffers.py
 	$(call run_stage,12_extract_4,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_4 $(RUN_OPENROAD) flow/extract.tcl)
-	$(call eco_round,4,$<,$@,ECO_BUFFER=1 ECO_BUFFER_ROOT=1)
+	$(call eco_round,4,$<,$@,ECO_BUFFER=1 ECO_BUFFER_ROOT=1 ECO_CAP_MARGIN=1)
 	@grep -E "^ECO|^route_buffers" $(BUILD)/12_eco_4.log
 
 $(BUILD)/12_eco.odb: $(BUILD)/12_eco_5.odb $(ECO_DEPS)
 	$(call run_stage,12_extract_5,env EXTRACT_DB=$< EXTRACT_PREFIX=$(BUILD)/12_eco_5 $(RUN_OPENROAD) flow/extract.tcl)
-	$(call eco_round,5,$<,$@,ECO_SIZING=1)
+	$(call eco_round,5,$<,$@,ECO_SIZING=1 ECO_CAP_MARGIN=1)
 	@grep -E "^ECO" $(BUILD)/12_eco_5.log | grep -v "^ECO upsizing:"
 	$(call run_stage,12_timing,env CORRELATE_DB=$@ CORRELATE_OUT=$(BUILD)/12_timing $(RUN_OPENROAD) flow/correlate.tcl)
 	@grep -E "^corner" $(BUILD)/12_timing.log

@@ -105,5 +105,14 @@ set route_buffer_slack_second 0.0
 # Half-width (um) of the route corridor that each buffered piece keeps over its part of the old wire
 # (guide_corridors in flow/route_buffers.tcl), before it is taken out to the global-routing cells
 set route_corridor_halo 3.0
+# Capacitance margin (pF) on the SRAM's outputs in the last buffering round and the sizing round after
+# it (ECO_CAP_MARGIN=1). These rounds read their misses from report_check_types, whose violator
+# filter compares a capacitance slack in farads against zero with OpenSTA's fuzzy tolerance of 1e-15,
+# so that a miss under 1 fF is not a violator. The SRAM's dout pins have a limit of only 27.56 fF:
+# rc-9's sign-off found u_corr_odd/u_macro/dout0[17] at 28.17 fF, where both rounds read no miss on
+# the same parasitics (report_check_types -verbose alone showed the pin at -0.61 fF). With the limit
+# 2 fF lower, such a net is a miss of at least 1.4 fF, and the buffering round puts a buffer at its
+# driver.
+set sram_cap_margin 0.002
 # Passes of driver upsizing in the sizing round (upsize_drivers in flow/eco.tcl), one drive step each
 set eco_upsize_passes 3

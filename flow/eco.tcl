@@ -15,6 +15,31 @@ if {[info exists ::env(ECO_NO_ACCESS)]} {
 
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
+# The SRAM views with each output's capacitance limit sram_cap_margin pF lower (flow/back_end.tcl),
+# written by the round into its own files
+if {[info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN)} {
+    foreach corner $corners {
+        set file [open $sram_lib($corner)]
+        set text [read $file]
+        close $file
+        set lowered 0
+        set out ""
+        set start 0
+        foreach {match value} [regexp -all -inline -indices {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text] {
+            set limit [string range $text {*}$value]
+            append out [string range $text $start [expr {[lindex $value 0] - 1}]] [format %.6f [expr {$limit - $sram_cap_margin}]]
+            set start [expr {[lindex $value 1] + 1}]
+            incr lowered
+        }
+        append out [string range $text $start end]
+        if {$lowered == 0} { error "eco: no max_capacitance in $sram_lib($corner)" }
+        set sram_lib($corner) ${prefix}_sram_$corner.lib
+        set file [open $sram_lib($corner) w]
+        puts -nonewline $file $out
+        close $file
+        puts "ECO round $round: $lowered SRAM output limits lowered by $sram_cap_margin pF at corner $corner"
+    }
+}
 read_timing constraints/func.sdc
 # Scan enable and test mode stay free, so that shift paths keep their hold repair
 unset_case_analysis [get_ports $scan_enable]
