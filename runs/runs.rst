@@ -639,3 +639,13 @@ parasitics. Each run has a record in this folder.
      - 0 (router)
      - not read
      - rc-9
+   * - eco-capmargin-1
+     - rc-9's round-4 input, rounds 4 and 5 with the SRAM's output limits 2 fF lower, 3 threads
+     - routed timing report
+     - +0.018 (flow's extraction)
+     - 0
+     - +0.027 (ff)
+     - (rc-9's)
+     - 0 (router)
+     - not read
+     - eco-capmargin-1

@@ -149,7 +149,7 @@ machine, and one of 00cc0fd in 10 minutes 40 seconds while a sign-off run shared
 | `make cts` | clock trees and repair (`flow/cts.tcl`); registers that the tree builder hangs on an inner net of a lane or cfg_clk tree move to the nearest leaf buffer |
 | `make global_route` | global routing with 20 extra iterations against overflow, then antenna jumpers on the guides (repair waits for the ECO round's extracted parasitics) |
 | `make detail_route` | detailed routing on met1 to met4 (`flow/detail_route.tcl`), which stops on any violation in the router's report; `flow/antenna.tcl` runs no diode round in the release flow |
-| `make eco` | two ECO rounds, then twice a buffering round and a sizing round, on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only (a site clear of their neighbours), incremental routing of the nets that changed, then one antenna diode at each failing pin (`flow/diodes.tcl`) and those nets routed again; each routing reads the router's report, routes the nets that it names and their neighbours again where it lists violations, and stops if any remain (`flow/reroute.tcl`); a round that stops on DRT-1231 runs again with the named cells moved; the sizing round repairs setup by sizing cells up only and routes again the nets whose pins moved (record eco-sizing-1); the buffering round, before it, puts a buf_8 on the routed wire of each net with a slew, capacitance or antenna miss and at least 0.5 ns of setup slack wherever more than 800 um of wire hangs below one driver (`flow/route_buffers.py`, `flow/route_buffers.tcl`, record eco-buffer-1), and each piece is then routed in a corridor of guides over its part of the old wire in place of its global route (record eco-corridor-1); the buffering and sizing rounds run twice, the sizing rounds step up the drivers of nets that still miss a slew or capacitance limit, and the second buffering round takes every net that still misses, whatever its slack, and puts a buffer at the driver of a short one (record eco-upsize-1); the sizing round also repairs hold; then the routed timing report (`flow/correlate.tcl`) |
+| `make eco` | two ECO rounds, then twice a buffering round and a sizing round, on the routed database, each on parasitics extracted in its own session (`flow/extract.tcl`, `flow/eco.tcl`): slow clock leaves stepped up (`flow/clock_eco.tcl`), design, setup and hold repair, legalization of new and resized cells only (a site clear of their neighbours), incremental routing of the nets that changed, then one antenna diode at each failing pin (`flow/diodes.tcl`) and those nets routed again; each routing reads the router's report, routes the nets that it names and their neighbours again where it lists violations, and stops if any remain (`flow/reroute.tcl`); a round that stops on DRT-1231 runs again with the named cells moved; the sizing round repairs setup by sizing cells up only and routes again the nets whose pins moved (record eco-sizing-1); the buffering round, before it, puts a buf_8 on the routed wire of each net with a slew, capacitance or antenna miss and at least 0.5 ns of setup slack wherever more than 800 um of wire hangs below one driver (`flow/route_buffers.py`, `flow/route_buffers.tcl`, record eco-buffer-1), and each piece is then routed in a corridor of guides over its part of the old wire in place of its global route (record eco-corridor-1); the buffering and sizing rounds run twice, the sizing rounds step up the drivers of nets that still miss a slew or capacitance limit, and the second buffering round takes every net that still misses, whatever its slack, and puts a buffer at the driver of a short one (record eco-upsize-1); the second buffering round and the sizing round after it read the SRAM's output capacitance limits 2 fF lower, since OpenSTA's violator filter drops capacitance misses under 1 fF (record eco-capmargin-1); the sizing round also repairs hold; then the routed timing report (`flow/correlate.tcl`) |
 | `make finish gds` | filler, the final database, DEF and netlist, then the GDS |
 | `make signoff` | every stage to GDS, `signoff run signoff/marlin_sle.toml` in func and shift at every corner, then the own checks |
 | `make handoff` | the hand-off views from the final database and their check (doc/integration.rst, "Hand-off views") |
