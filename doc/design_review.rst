@@ -185,14 +185,16 @@ These rows review the revised core clock tree of the plan.
      - own clock tree check on the final extracted database inside ``make signoff``; still fails at
        ss: 4.763 ns insertion and 2.200 ns skew on closure-2, 4.609 ns and 1.916 ns on rc-2, 4.708 ns
        and 2.002 ns on release 1.0 (run rc-3), 4.570 ns and 1.871 ns on release 1.1 (run rc-6),
-       3.970 ns and 1.318 ns on run rc-7, against 3.5 and 0.7 ns (pending row clock_tree_targets)
+       3.970 ns and 1.318 ns on run rc-7, 3.967 ns and 1.362 ns on release 1.2 (run rc-10), against
+       3.5 and 0.7 ns (pending row clock_tree_targets)
    * - C2
      - The registers on port paths left out the scan chains' ends and the core reset synchronizer.
      - minor
      - Each core chain's first and last flip-flops and the reset synchronizer join the other port
        registers in leaves near the mean arrival. The core chains now start and end at the
        flip-flops beside their scan pins, and output registers far from their pins move beside them.
-     - sign-off clocks check in every mode and corner; passes on run rc-7, 0.360 ns worst at ss
+     - sign-off clocks check in every mode and corner; passes on release 1.2 (run rc-10), 0.330 ns
+       worst at ss, and on run rc-7, 0.360 ns
        (3 of 90 over 500 ps on release 1.1, 0.873 ns worst; 0.996 ns on release 1.0)
    * - C3
      - The clock tree check counted the gate clones' CLK pins as skew sinks, so it read the clone

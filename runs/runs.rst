@@ -649,3 +649,13 @@ parasitics. Each run has a record in this folder.
      - 0 (router)
      - not read
      - eco-capmargin-1
+   * - rc-10
+     - f9bb347, clean clone, 12 threads, ``make signoff``, then ``make handoff``; release 1.2
+     - sign-off, SIGNOFF PASS
+     - +0.018
+     - 0
+     - +0.229 (ss), +0.027 (ff)
+     - 104
+     - 0 (router and sign-off)
+     - 766,087
+     - rc-10

@@ -7,42 +7,33 @@ learns a correction profile from sweep to sweep and drives the tuning DAC with f
 16-bit samples per core cycle. It is one flat block, `marlin_sle`, in sky130 (sky130_fd_sc_hd and
 eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 
-![Routed layout of release 1.1](runs/rc-6/route.png)
+![Routed layout of release 1.2](runs/rc-10/route.png)
 
-**Release 1.1 is commit f844f21**, built by run rc-6: one `make signoff` on a clean clone with an
-empty build folder, then `make handoff` (record "Release 1.1, run rc-6"). The figures in this README
-come from that run unless a row names another.
+**Release 1.2 is commit f9bb347**, built by run rc-10: one `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` on a clean clone with an empty build folder, then `make handoff` (record
+"Release 1.2, run rc-10"). Its sign-off reads **SIGNOFF PASS** in func and shift at every corner:
+28 checks passed, none failed, and lock, frozen, rebuilt, levels, faults and record were not
+applicable. `runs/signoff.csv` was written by that run. The figures in this README come from it
+unless a row names another run.
 
-The flow has moved on since. Run rc-7 (commit 663320d, record "Release candidate rc-7") added a
-buffering round to the ECO stage and closed the clocks check, but missed setup at ss by 1.658 ns.
-Commit 9afff75 routes each buffered piece in a corridor over its old wire (record eco-corridor-1),
-steps up the drivers of nets that still miss a limit, and runs a second buffering and sizing round
-(record eco-upsize-1). Its clean-clone run rc-9 (record "Release candidate rc-9") meets setup and
-hold at every corner in both modes at sign-off (+0.018 ns of setup at ss, +0.027 ns of hold at ff),
-passes the antenna and clocks checks with no net left, has no slew miss, and passes 25 checks
-in all, LVS among them, by the time it was stopped. Electrical fails on one pin:
-u_corr_odd's SRAM output dout0[17] drives 28.17 fF against the macro's 27.56 fF at ss. The run was
-stopped by the session's landing before its sign-off ended, so it has no verdict, no
-runs/signoff.csv and no own checks, and it is not a release.
+- Setup at ss is met by +0.018 ns, hold at ff by +0.027 ns, both on the SRAM's typical-only view,
+  so neither margin covers that view's error. Shift mode has +0.513 ns of setup at ss.
+- Electrical passes with no slew or capacitance miss, antenna with no net, DRC and LVS clean (the
+  SRAMs read as black boxes), and the clocks check passes with the port registers 0.330 ns from the
+  mean core_clk arrival at ss.
+- The own checks after the sign-off found no miss outside `signoff/pending`. The own clock tree
+  check misses its core_clk targets at ss, 3.967 ns of insertion and 1.362 ns of skew against 3.5
+  and 0.7 ns. That item stays open as the pending row clock_tree_targets; the lane clocks meet
+  theirs.
 
-The design is **not signed off**. In release 1.1, setup and hold are met at every corner in both
-modes at sign-off: +0.012 ns of setup at ss and +0.004 ns of hold at ff. 24 other checks pass, DRC
-and LVS among them. Three checks stayed open: 625 slew and 23 capacitance misses, 137 antenna nets,
-and three port registers up to 0.873 ns from the mean core_clk arrival with one clock pin at 184 ps
-at tt. `signoff/pending` now carries run rc-9's one electrical miss, with the earlier runs' figures beside it. The core clock tree misses its insertion and skew
-targets at ss. Run rc-6's own `make signoff` read SIGNOFF FAIL, on one item only: the pending row
-for slack, under which nothing failed any more, had to be removed. With the row removed (commit
-0f576d6), `signoff run` on the same build read SIGNOFF OPEN, with 25 checks passed (run
-rc-6-recheck).
-
-The ECO stage now ends with a sizing round (record eco-sizing-1). Cells that a repair round adds are
-routed after that round's extraction, so no repair sees the nets that they finally drive, and a net
-that a round splits can be routed round SRAM row R2. The sizing round sizes cells up on the
-parasitics of the second round's routing, adds none, and routes again only the 15 nets whose pins
-moved. In rc-6 it took setup at ss from −3.532 ns to +0.012 ns. Routing stops on any violation in
-the router's report, and every routing of rc-6 ended with none (record eco-route-1), so the router
-reports no short in release 1.1. Release 1.0 (commit fa5edb2, run rc-3) has 6 met1 shorts with
-u_err0 and must not be used.
+Against release 1.1 (commit f844f21, run rc-6), release 1.2 changes only the ECO stage. Buffered
+pieces are routed in corridors over their old wire (record eco-corridor-1). The sizing rounds step
+up the drivers of nets that still miss a limit, and a second buffering and sizing round follows
+(record eco-upsize-1). The last two rounds read the SRAM's output capacitance limits 2 fF lower
+(record eco-capmargin-1). OpenSTA's violator filter drops capacitance misses under 1 fF, which had
+left run rc-9 with one SRAM pin 0.61 fF over at sign-off. Release 1.1 (run rc-6) met timing but
+failed electrical (625 slew and 23 capacitance misses), antenna (137 nets) and clocks. Release 1.0
+(commit fa5edb2, run rc-3) has 6 met1 shorts with u_err0 and must not be used.
 
 ## RTL freeze
 
@@ -66,42 +57,40 @@ the synthesized netlist by 27 cells.
 ## Targets and results
 
 Figures name the run that made them; the runs are in `runs/runs.rst` and their records beside it.
-Run rc-6 is release 1.1 (commit f844f21, clean clone, 8 threads); its sign-off is the `signoff run`
-inside its `make signoff`, and its own checks ran there too. Run rc-9's sign-off did not finish,
-so it has no column here: its setup, hold, electrical and antenna figures are in the first section
-and in its record. The column "Before" gives release 1.0
-(run rc-3) or a better figure from another run. Figures that rest on the SRAM's typical-only Liberty
-view (paths through SRAM pins, power, IR drop) are estimates.
+Run rc-10 is release 1.2 (commit f9bb347, clean clone, 12 threads); its sign-off is the `signoff run`
+inside its `make signoff`, and its own checks ran there too. Run rc-6 is release 1.1. The column
+"Before" gives release 1.0 (run rc-3) or a better figure from another run. Figures that rest on the
+SRAM's typical-only Liberty view (paths through SRAM pins, power, IR drop) are estimates.
 
-| Target | Limit | Release 1.1 (run rc-6) | Candidate rc-7 (commit 663320d) | Before |
+| Target | Limit | Release 1.2 (run rc-10) | Release 1.1 (run rc-6) | Before |
 |---|---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | +0.012 ns (u_regport/req_addr[0] to rdata_hold_q[12]); +2.651 ns at tt, +3.701 ns at ff; shift mode +0.439 ns at ss | −1.658 ns on 3 endpoints (u_err0/u_macro/dout1[17] to p1_rdata[17]) (fails); output setup −0.039 ns at status[3] (fails); +0.795 ns at tt, +2.331 ns at ff; shift mode +0.514 ns at ss | −5.951 ns on 110 endpoints (rc-3); −0.334 ns (signoff-3) |
-| Hold at every corner | ≥ 0 | +0.298 ns at ss, +0.090 ns at tt, +0.004 ns at ff; the same in shift | +0.296 ns at ss, +0.072 ns at tt, +0.028 ns at ff; the same in shift | +0.021 ns at ff (rc-3) |
-| Flow against sign-off | within about 5% | flow's +0.012 ns and +0.004 ns equal sign-off's | flow's −1.658 ns and +0.028 ns equal sign-off's | |
-| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 4.570 ns, 1.871 ns on the extracted final database (fails; 1.721 ns and 0.670 ns at ff); mean arrival 3.413 ns and skew 1.765 ns at sign-off | 3.970 ns, 1.318 ns (fails; 1.521 ns and 0.479 ns at ff); mean arrival 3.359 ns at sign-off | 4.708 ns, 2.002 ns (rc-3); 3.957 ns, 0.965 ns at the tree stage on placement parasitics (record reach-1) |
-| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.977 ns, 0.355 ns worst (lane3) | 1.958 ns, 0.244 ns worst (lane3) | 1.954 ns, 0.349 ns (rc-3) |
-| Port registers from the mean arrival | ≤ 500 ps | 0.873 ns at ss, 3 of 90 over (fails); passes at tt and ff | 0.360 ns at ss, none over | 0.996 ns (rc-3) |
-| Clock-pin slew at tt | ≤ 150 ps | 184 ps at one pin (fails) | 141 ps worst | 138 ps (signoff-3) |
-| Global routing | no overflow | 109 overflows (fails) | 104 overflows (fails) | 88 (rc-3) |
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | ≥ 0 at sign-off | +0.018 ns (u_update/history_low5_q to hist_wdata[11]); +2.753 ns at tt, +3.731 ns at ff; shift mode +0.513 ns at ss | +0.012 ns (u_regport/req_addr[0] to rdata_hold_q[12]); +2.651 ns at tt, +3.701 ns at ff; shift mode +0.439 ns at ss | −5.951 ns on 110 endpoints (rc-3); −0.334 ns (signoff-3) |
+| Hold at every corner | ≥ 0 | +0.229 ns at ss, +0.074 ns at tt, +0.027 ns at ff; +0.294, +0.093 and +0.027 ns in shift | +0.298 ns at ss, +0.090 ns at tt, +0.004 ns at ff; the same in shift | +0.021 ns at ff (rc-3) |
+| Flow against sign-off | within about 5% | flow's +0.018 ns and +0.027 ns equal sign-off's | flow's +0.012 ns and +0.004 ns equal sign-off's |  |
+| Core clock insertion and skew at ss | 3.5 ns, 0.7 ns | 3.967 ns, 1.362 ns on the extracted final database (fails, pending; 1.488 ns and 0.467 ns at ff); mean arrival 3.336 ns and skew 1.120 ns at sign-off | 4.570 ns, 1.871 ns on the extracted final database (fails; 1.721 ns and 0.670 ns at ff); mean arrival 3.413 ns and skew 1.765 ns at sign-off | 4.708 ns, 2.002 ns (rc-3); 3.957 ns, 0.965 ns at the tree stage on placement parasitics (record reach-1) |
+| Lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.960 ns, 0.244 ns worst (lane3) | 1.977 ns, 0.355 ns worst (lane3) | 1.954 ns, 0.349 ns (rc-3) |
+| Port registers from the mean arrival | ≤ 500 ps | 0.330 ns at ss, none over | 0.873 ns at ss, 3 of 90 over (fails); passes at tt and ff | 0.996 ns (rc-3) |
+| Clock-pin slew at tt | ≤ 150 ps | 142 ps worst | 184 ps at one pin (fails) | 138 ps (signoff-3) |
+| Global routing | no overflow | 104 overflows (fails); detailed routing clears them | 109 overflows (fails) | 88 (rc-3) |
 | Detailed routing | no violation | 0 after detailed routing and after every ECO routing | 0 after detailed routing and after every ECO routing | 6 met1 shorts with u_err0 after the last ECO round (rc-3) |
-| Slew and capacitance | Liberty and SDC limits | 625 slew and 23 capacitance misses at ss (fails) | 234 slew and 11 capacitance misses at ss (fails) | 885 and 31 (rc-3); 416 and 12 (signoff-3) |
-| Antenna rules | no violation | 137 nets (fails) | 30 nets (fails) | 111 (rc-3) |
-| DRC and LVS of the GDS | clean | clean, SRAMs read as black boxes | clean, SRAMs read as black boxes | |
-| Scan shift through all 13 chains | every chain | 13 of 13 chains, 9,791 flip-flops, on the final netlist | 13 of 13 chains, 9,791 flip-flops | |
-| Gray pointer buses between clocks | spread within 1 ns | 0.905 ns worst (lane1 read, ss) | 0.935 ns worst (lane1 read, ss) | 0.895 ns (rc-3) |
-| No control output unknown after reset | none | none; fails as it must when cfg or a lane reset is never applied | none | |
-| Bench from random start values | passes | passes at seed 1 (resets and workload) | passes at seed 1 | fails 6 ns in (rc-3) |
-| Trigger to first drive word | ≤ 9 cycles | 8 | 8 | |
-| Update span | ≤ 1,024 cycles | 1,024 | 1,024 | |
-| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | 1 | |
-| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | 4,000 | |
-| Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | 189 against 6,619 phase LSBs (bench case converge, which the RTL and both netlists match bit for bit) | passes (bench case converge) | |
-| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches | |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` (run mutants) | 29 of 30 and 19 of 20 on the default draw | |
-| Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | held by the floorplan check | |
-| Final utilization | reported | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.56% (70,084 cells of 765,662 um² and the SRAMs) | 47.39% (rc-3) |
-| Power and IR drop | drop ≤ 3% | 173.2 mW (estimate), 0.56% | 173.8 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
-| CI time | 20 minutes | 9 minutes 21 seconds on a clean clone of cac9238, with an empty HOME on a quiet machine | 6 minutes 46 seconds on a clean clone of f36010d, with an empty HOME on a quiet machine; 7 minutes 21 seconds (3edd881) beside a release run | 9 minutes 24 seconds (a6b41b1, quiet machine) |
+| Slew and capacitance | Liberty and SDC limits | none at any corner in either mode (19 of 19 items) | 625 slew and 23 capacitance misses at ss (fails) | 885 and 31 (rc-3); 416 and 12 (signoff-3) |
+| Antenna rules | no violation | none | 137 nets (fails) | 111 (rc-3) |
+| DRC and LVS of the GDS | clean | clean, SRAMs read as black boxes | clean, SRAMs read as black boxes |  |
+| Scan shift through all 13 chains | every chain | 13 of 13 chains, 9,791 flip-flops, on the final netlist | 13 of 13 chains, 9,791 flip-flops, on the final netlist |  |
+| Gray pointer buses between clocks | spread within 1 ns | 0.935 ns worst (lane1 read, ss) | 0.905 ns worst (lane1 read, ss) | 0.895 ns (rc-3) |
+| No control output unknown after reset | none | none | none; fails as it must when cfg or a lane reset is never applied |  |
+| Bench from random start values | passes | passes at seed 1 (resets and workload) | passes at seed 1 (resets and workload) | fails 6 ns in (rc-3) |
+| Trigger to first drive word | ≤ 9 cycles | 8 | 8 |  |
+| Update span | ≤ 1,024 cycles | 1,024 | 1,024 |  |
+| Deskew latency spread over 20 resets | ≤ 1 cycle | 1 | 1 |  |
+| Drive samples per 1,000 active cycles | ≥ 4,000 | 4,000 | 4,000 |  |
+| Learning loop, RMS phase error by sweep 30 | ≤ a tenth of the first sweep's | passes (bench case converge) | 189 against 6,619 phase LSBs (bench case converge, which the RTL and both netlists match bit for bit) |  |
+| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches |  |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 on the default draw | 29 of 30 and 19 of 20 on the default draw; 26 of 30 on `--seed 3` (run mutants) |  |
+| Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | held by the floorplan check |  |
+| Final utilization | reported | 47.57% (70,080 cells of 766,087 um² and the SRAMs) | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.39% (rc-3) |
+| Power and IR drop | drop ≤ 3% | 173.1 mW (estimate), 0.56% | 173.2 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
+| CI time | 20 minutes | 9 minutes 9 seconds on a clean clone of f93ea30, with an empty HOME, beside the release run rc-10 | 9 minutes 21 seconds on a clean clone of cac9238, with an empty HOME on a quiet machine | 9 minutes 24 seconds (a6b41b1, quiet machine) |
 
 ## Layout of the repository
 
@@ -170,42 +159,37 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
 
 ## Open items
 
-`signoff/pending` lists every check that the last sign-off run left open, each with its figure and
-run. In short:
+`signoff/pending` lists what the last sign-off run left open, each with its figure and run. Release
+1.2's sign-off left no check open; the two rows left are the project's own. In short:
 
-- Release 1.1 is not signed off (record "Release 1.1, run rc-6"). Timing is met, with 12 ps of
-  setup at ss and 4 ps of hold at ff, both on the SRAM's typical-only view, so neither margin covers
-  that view's error.
-- Setup in the current flow: met at sign-off in run rc-9 (+0.018 ns at ss, 42 of 42 slack items).
-  Run rc-7 had missed by 1.658 ns on three u_err0 port-1 capture paths. The buffering round's new
-  segment there had been routed round SRAM row R2 with 915 fF on it, and the route corridors cure
-  that (record eco-corridor-1). The capture flops still lie across row R2 from their pins (225 SRAM
-  capture flops more than 100 um from their pins at rc-7's global placement; moving them raised
-  global-route overflow, runs capture-1 and capture-2).
-- Detours across SRAM row R2: 4 nets in rc-9 carry more than 1 mm of wire beyond what their pins
-  need (`flow/net_detours.py`, runs/rc-9/detours.txt), against 54 in rc-7 and 128 in release 1.1. Global placement
-  puts 192 nets straight across the row (`flow/row_crossings.py`), most of them from the 8:1
-  table-read multiplexer, whose mux4 cells take words from both channels (record eco-buffer-1). A
-  register per side of the row took that to 74, but the placer put the channel-B register at the
-  c1 to c2 gap's north mouth and global routing overflowed at 2,123 places, so the RTL change was
-  taken back (record "RTL freeze"). Held in their channels while global placement ran, the three
-  registers gave 77 crossings and 100 overflows (run rtl-table-2), but that run's first ECO round
-  stopped on 8 routing violations it could not clear.
-- Electrical: one capacitance miss at ss in rc-9 (u_corr_odd/u_macro/dout0[17], 28.17 fF against
-  27.56 fF), no slew miss; 234 and 11 in rc-7, 625 and 23 in release 1.1. The flow's extraction read
-  that pin under its limit (record rc-9).
-- Antennas: none in rc-9 (30 in rc-7, 137 in release 1.1).
-- Sign-off of rc-9 did not finish: drc, goals and the remaining items had not reported when
-  the session's landing stopped it, and the own checks did not run.
-- ECO round 0's rerouting takes setup from +0.043 ns to −10.722 ns in rc-7 and rc-9 (round 1
+- Core clock tree: 3.967 ns insertion and 1.362 ns skew at ss on release 1.2's extracted final
+  database (3.970 ns and 1.318 ns in rc-7, 4.570 ns and 1.871 ns in release 1.1), against 3.5 ns and
+  0.7 ns; pending row clock_tree_targets. The trunks are routed round the SRAMs on met3 and met4,
+  and stages at the bends do not help (record tree-5). u_unwrap lies beyond the 3.6 mm reach from
+  the core clock pin (390 cells in release 1.0's placement, `flow/reach_count.py`). The sign-off's
+  clocks check (port registers, clock-pin slew) passes.
+- Margins: setup at ss +0.018 ns and hold at ff +0.027 ns, both on the SRAM's typical-only view.
+  The least capacitance slack on an SRAM output is about 1 fF (+1.03 fF at u_corr_odd's dout0[5]
+  by the flow's extraction, run eco-capmargin-1), and the least slew slack 0.2 ps
+  (u_regs/_2014_/Y); the sign-off found no miss.
+- The capture flops of the SRAMs' port-1 reads still lie across SRAM row R2 from their pins (225
+  SRAM capture flops more than 100 um from their pins at rc-7's global placement; moving them raised
+  global-route overflow, runs capture-1 and capture-2). The route corridors keep the buffered pieces
+  of those nets on their old wire (record eco-corridor-1).
+- Detours across SRAM row R2: 4 nets in release 1.2 carry more than 1 mm of wire beyond what their
+  pins need (`flow/net_detours.py`, runs/rc-10/detours.txt), against 54 in rc-7 and 128 in release
+  1.1. Global placement puts 192 nets straight across the row (`flow/row_crossings.py`), most of
+  them from the 8:1 table-read multiplexer, whose mux4 cells take words from both channels (record
+  eco-buffer-1). A register per side of the row took that to 74, but the placer put the channel-B
+  register at the c1 to c2 gap's north mouth and global routing overflowed at 2,123 places, so the
+  RTL change was taken back (record "RTL freeze"). Held in their channels while global placement
+  ran, the three registers gave 77 crossings and 100 overflows (run rtl-table-2), but that run's
+  first ECO round stopped on 8 routing violations it could not clear.
+- ECO round 0's rerouting takes setup from +0.043 ns to −10.722 ns in rc-7, rc-9 and rc-10 (round 1
   recovers it): wire25053, a clkbuf_1 from design repair, drives 0.919 pF once routed. Not changed.
-- Global routing: 104 overflows in rc-7 and rc-9, 109 in release 1.1, most at channel B's mouth beside the
-  front end's fence and at the north mouth of the c1 to c2 gap.
-- Core clock tree: 3.970 ns insertion and 1.318 ns skew at ss on rc-7's extracted final database
-  (4.570 ns and 1.871 ns in release 1.1), against 3.5 ns and 0.7 ns; the trunks are routed round
-  the SRAMs on met3 and met4, and stages at the bends do not help (record tree-5). u_unwrap lies
-  beyond the 3.6 mm reach from the core clock pin (390 cells in release 1.0's placement,
-  `flow/reach_count.py`). The port registers and clock-pin slew now pass (rc-7).
+- Global routing: 104 overflows in release 1.2 (the same in rc-7 and rc-9), 109 in release 1.1,
+  most at channel B's mouth beside the front end's fence and at the north mouth of the c1 to c2 gap.
+  Detailed routing ends with no violation.
 - Sign-off's routing check does not see shorts with an SRAM's obstruction: it read 0 on release
   1.0's database, whose router report lists 6 met1 shorts with u_err0, again with signoff 1.6d
   (runs routing-retry-1, routing-retry-2 and routing-retry-3), and its DRC reads the SRAM as a black box. The flow's stop on any
