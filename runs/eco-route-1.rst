@@ -24,7 +24,8 @@ signoff/pending as a row of its own that starts with 'tool:'; the flow's own che
 in for it. Run routing-retry-1 read the same database again with signoff 1.6d
 (``signoff run --only routing``, 414 s): 0 shorts, 0 rule violations and 0 router violations, so
 the row stays. Run routing-retry-2 did the same a session later (256 s), with the same result. Run routing-retry-3 did it once more, a session after that (245 s, still signoff 1.6d), with the same
-result: the check passed with 0 router violations read.
+result: the check passed with 0 router violations read. Run routing-retry-4, in the session of
+release 1.2 (337 s, signoff 1.6d), read the same once more.
 
 Why the router drew them
 ------------------------

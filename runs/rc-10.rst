@@ -16,6 +16,8 @@ Up to round 4's input, rc-10 repeated rc-9 figure for figure (the same reports o
 floorplan, placement, the trees, global and detailed routing, and the same ECO lines in rounds 0 to
 3). Rounds 4 and 5 repeated run eco-capmargin-1 figure for figure, at 12 threads against its 3.
 
+``make handoff`` then wrote the hand-off views in 340 s, and their check passed all 20 of its items.
+
 Times: the GDS was written at 04:39, 3 h 9 min after the start (11,824 s by times.txt, of which
 3,437 s in ECO round 0). The sign-off took 36 min, the own checks 18 min.
 

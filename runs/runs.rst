@@ -519,6 +519,16 @@ parasitics. Each run has a record in this folder.
      - 0 read by the check, against the router's 6 met1 shorts
      - not read
      - eco-route-1
+   * - routing-retry-4
+     - fa5edb2 (release 1.0's final database), signoff 1.6d, ``--only routing``
+     - sign-off's routing check alone
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 read by the check, against the router's 6 met1 shorts
+     - not read
+     - eco-route-1
    * - capture-1
      - 704f873 with every SRAM capture flop more than 100 um from its pin moved to it (not committed), on rc-7's chain stitching, 6 threads
      - global routing

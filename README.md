@@ -128,7 +128,8 @@ report, and pass an empty one), then `signoff run --early` on the placed databas
 timing drive (`CI_PLACEMENT=fast`), since none of its checks depends on it; the release flow places
 timing-driven. `.ci/run` installs what is missing and calls it. A clean clone of commit cac9238
 passed it in 9 minutes 21 seconds at 6 threads for each half, with an empty HOME, on a quiet
-machine, and one of 00cc0fd in 10 minutes 40 seconds while a sign-off run shared the machine.
+machine, and one of 00cc0fd in 10 minutes 40 seconds while a sign-off run shared the machine. The
+last before release 1.2, a clean clone of f93ea30, passed in 9 minutes 9 seconds beside run rc-10.
 
 ## Flow
 
@@ -192,7 +193,7 @@ Runs repeat at a fixed thread count (`THREADS`, 8 by default). `BUILD` (default
   Detailed routing ends with no violation.
 - Sign-off's routing check does not see shorts with an SRAM's obstruction: it read 0 on release
   1.0's database, whose router report lists 6 met1 shorts with u_err0, again with signoff 1.6d
-  (runs routing-retry-1, routing-retry-2 and routing-retry-3), and its DRC reads the SRAM as a black box. The flow's stop on any
+  (runs routing-retry-1 to routing-retry-4), and its DRC reads the SRAM as a black box. The flow's stop on any
   violation in the router's report stands in for it (`make test-route-check` shows the check
   rejecting release 1.0's report; pending row routing_macro_shorts, a 'tool:' row).
 - Repeatability: rc-6's clock tree stage gave a different database from rc-5's and rc-3's, from the
