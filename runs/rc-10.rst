@@ -17,6 +17,9 @@ floorplan, placement, the trees, global and detailed routing, and the same ECO l
 3). Rounds 4 and 5 repeated run eco-capmargin-1 figure for figure, at 12 threads against its 3.
 
 ``make handoff`` then wrote the hand-off views in 340 s, and their check passed all 20 of its items.
+Last, ``signoff run signoff/marlin_sle.toml --release`` on the same build (its own --out, 12
+threads) read SIGNOFF PASS with 29 checks passed: the 28 above and record, which compared the 21
+figures of runs/signoff.csv with the run's and found them equal.
 
 Times: the GDS was written at 04:39, 3 h 9 min after the start (11,824 s by times.txt, of which
 3,437 s in ECO round 0). The sign-off took 36 min, the own checks 18 min.

@@ -13,7 +13,9 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8), at 80 MHz.
 SIGNOFF_FLAGS=--record` on a clean clone with an empty build folder, then `make handoff` (record
 "Release 1.2, run rc-10"). Its sign-off reads **SIGNOFF PASS** in func and shift at every corner:
 28 checks passed, none failed, and lock, frozen, rebuilt, levels, faults and record were not
-applicable. `runs/signoff.csv` was written by that run. The figures in this README come from it
+applicable. `runs/signoff.csv` was written by that run. `signoff run --release` on the same build
+then read SIGNOFF PASS too, with 29 checks passed (record, which compares runs/signoff.csv, among
+them). The figures in this README come from it
 unless a row names another run.
 
 - Setup at ss is met by +0.018 ns, hold at ff by +0.027 ns, both on the SRAM's typical-only view,
@@ -90,7 +92,7 @@ SRAM's typical-only Liberty view (paths through SRAM pins, power, IR drop) are e
 | Outline | 3,149.16 x 2,102.56 um | held by the floorplan check | held by the floorplan check |  |
 | Final utilization | reported | 47.57% (70,080 cells of 766,087 um² and the SRAMs) | 47.38% (69,270 cells of 753,813 um² and the SRAMs) | 47.39% (rc-3) |
 | Power and IR drop | drop ≤ 3% | 173.1 mW (estimate), 0.56% | 173.2 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
-| CI time | 20 minutes | 9 minutes 9 seconds on a clean clone of f93ea30, with an empty HOME, beside the release run rc-10 | 9 minutes 21 seconds on a clean clone of cac9238, with an empty HOME on a quiet machine | 9 minutes 24 seconds (a6b41b1, quiet machine) |
+| CI time | 20 minutes | 12 minutes 23 seconds on a clean clone of 20a8afe, with an empty HOME, beside a sign-off run; 9 minutes 9 seconds (f93ea30) beside the release run rc-10 | 9 minutes 21 seconds on a clean clone of cac9238, with an empty HOME on a quiet machine | 9 minutes 24 seconds (a6b41b1, quiet machine) |
 
 ## Layout of the repository
 
@@ -128,8 +130,9 @@ report, and pass an empty one), then `signoff run --early` on the placed databas
 timing drive (`CI_PLACEMENT=fast`), since none of its checks depends on it; the release flow places
 timing-driven. `.ci/run` installs what is missing and calls it. A clean clone of commit cac9238
 passed it in 9 minutes 21 seconds at 6 threads for each half, with an empty HOME, on a quiet
-machine, and one of 00cc0fd in 10 minutes 40 seconds while a sign-off run shared the machine. The
-last before release 1.2, a clean clone of f93ea30, passed in 9 minutes 9 seconds beside run rc-10.
+machine, and one of 00cc0fd in 10 minutes 40 seconds while a sign-off run shared the machine. A clean
+clone of f93ea30 passed in 9 minutes 9 seconds beside run rc-10, and the last, of 20a8afe, in 12
+minutes 23 seconds beside a sign-off run of release 1.2's build.
 
 ## Flow
 
