@@ -15,6 +15,15 @@ set layer_rc {
     met5 1.781e-05 1.54087e-04
 }
 
+# Clock wires in kohm/um and pF/um, met3 then met4, fitted so that the placement estimate of a
+# clkinv_16 trunk with a stage every 1 mm gives the routed and extracted stage delay (run
+# trial-trunk-1). The layer values above cost such a trunk 0.397 ns per mm at ss against 0.266 on
+# met4 and 0.249 on met3 once extracted.
+set clock_rc {
+    slow {2.2574e-04 1.1657e-04 2.2900e-04 1.2836e-04}
+    fast {1.2139e-04 9.9334e-05 1.2106e-04 1.0539e-04}
+}
+
 foreach corner $corners {
     lassign [dict get $rc_scale $corner] r_scale c_scale
     foreach {layer resistance capacitance} $layer_rc {
@@ -26,11 +35,14 @@ foreach corner $corners {
         set_layer_rc -via $via -corner $corner -resistance [expr {$ohms / 1000.0}]
     }
 
-    # Signals mostly on met1 and met2, clocks on met3
+    # Signals mostly on met1 and met2
     lassign [dict get $scaled $corner met1] resistance capacitance
     set_wire_rc -signal -corner $corner -resistance $resistance -capacitance $capacitance
-    lassign [dict get $scaled $corner met3] resistance capacitance
-    set_wire_rc -clock -corner $corner -resistance $resistance -capacitance $capacitance
+
+    # Clocks horizontal on met3 and vertical on met4
+    lassign [dict get $clock_rc $corner] h_resistance h_capacitance v_resistance v_capacitance
+    set_wire_rc -clock -corner $corner -h_resistance $h_resistance -h_capacitance $h_capacitance \
+        -v_resistance $v_resistance -v_capacitance $v_capacitance
 }
 
 # OpenRCX at each corner, as sign-off extracts
