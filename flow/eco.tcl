@@ -49,6 +49,7 @@ source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $eco_route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 set_dont_use $dont_use
+set_dont_use $eco_dont_use
 pad_masters
 source flow/front_end.tcl
 source flow/reroute.tcl

@@ -35,6 +35,12 @@ set dont_use {
     sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__edf*
 }
 
+# Cells that the ECO rounds' repair must not add either. The rounds repair on extracted parasitics,
+# where a net that repair creates has no estimate (EST-0027) and is sized for its pins alone, so
+# its repeater came out a clkbuf_1 (wire25053 in rc-7 to rc-10, 0.919 pF once routed). clkbuf_1 is
+# buf_1 to within 0.1 ps, so both go, and buf_2 is the smallest repeater (record eco-repeaters-1).
+set eco_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_*}
+
 # Supplies
 set power_net VDD
 set ground_net VSS
