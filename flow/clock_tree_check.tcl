@@ -86,6 +86,16 @@ foreach {name pin} $gate_pins {
     }
 }
 
+# Sink latencies to a file, for flow/sink_shift.py
+if {[info exists ::env(SINK_ARRIVALS)]} {
+    set out [open $::env(SINK_ARRIVALS) w]
+    foreach key [lsort [array names latencies]] {
+        lassign [split $key ,] clock corner
+        dict for {name latency} $latencies($key) { puts $out [format "%s %s %s %.4f" $clock $corner $name $latency] }
+    }
+    close $out
+}
+
 # Slew at every pin of the trees, only where the SDC limits it
 if {[dict size $slew_limits]} {
     set scenes {}

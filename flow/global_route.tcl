@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/back_end.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build/9_cts.odb
+read_db $build/9_clocks.odb
 set ::clock_tree_built 1
 read_timing constraints/func.sdc
 # Scan enable and test mode stay free, as in placement, so that the shift paths keep hold repair
@@ -17,9 +17,8 @@ set_dont_use $dont_use
 pad_masters
 source flow/front_end.tcl
 
-# The trunk nets keep the default width and spacing. Under the double rule (trunk_rule) global
-# routing ended its 50 extra iterations with overflow left, dropped the rule from one trunk net and
-# started 50 more (GRT-0273, run closure-1), which at 42 trunk nets does not end.
+# The clock nets are routed and fixed already (flow/clock_route.tcl): global routing leaves them
+# out and counts their wires as blockage.
 # Lower layers lose more capacity to cell pins and the met1 rails
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -105,6 +105,12 @@ set front_units {u_lane0_fifo u_lane1_fifo u_lane2_fifo u_lane3_fifo u_deskew u_
 set front_fence_west 20.0
 set core_reach 3600.0
 
+# The core tree reaches gated registers within tree_reach um of trunk from the pin: 3.30 ns less
+# 0.70 ns of pin and port and 1.45 ns of local levels, at about 0.31 ns per mm of trunk. Cells that
+# global placement puts beyond it move inside.
+set tree_reach 3700.0
+set tree_reach_margin 30.0
+
 # Pin groups; their edges and spans come from floorplan_geometry
 set pin_groups {
     lanes      {lane*_clk lane*_rst_n lane*_data*}
