@@ -204,3 +204,58 @@ These rows review the revised core clock tree of the plan.
        are left to the sign-off's gating checks.
      - own clock tree check, which fails as it must with its limits cut to a tenth
        (``make test-check-clock-tree``); closed
+
+Second clock tree review
+------------------------
+
+These rows review the second revision of the core clock tree, made after release 1.2 had signed off
+with the tree's targets still missed (3.967 ns of insertion and 1.362 ns of skew at ss, run rc-10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Clock inverters at the port load the pin's buf_4 driver with 181 fF, which slews the pin
+       past 0.75 ns.
+     - serious
+     - The clkbuf_16 port buffers stay, and pin and port are planned at 0.70 ns.
+     - tree stage report of the pin and port at ss: 0.876 ns at the port buffers' outputs in run
+       tree-6f, over the plan (open)
+   * - D2
+     - The trunk cost was never measured, and the tree stage timed every clock wire with met3's RC.
+     - serious
+     - One trial trunk routed and extracted, and the tree stage's clock RC fitted to it.
+     - run trial-trunk-1: 0.266 ns per mm on met4 and 0.249 on met3 at ss, against the 0.397 that
+       the tree stage used; the fit reproduces the extracted stage delay within 0.5 ps
+   * - D3
+     - With four local levels the reach of a gated register is 2.6 mm, and the front end does not
+       fit in it.
+     - serious
+     - Three local levels (point, mid, clone), and no cell beyond a reach of 3.7 mm.
+     - runs tree-6a to tree-6f: every point planned at 3.07 ns or less; the floorplan check's reach
+       section reads 0 cells beyond 3.7 mm after the reach step (76 of u_unwrap before), and
+       rejects ``tests/cases/floorplan_beyond_reach.def``
+   * - D4
+     - 0.6 ns of skew at the tree stage leaves no room for routing.
+     - serious
+     - At most 0.45 ns at the tree stage, early branches delayed up to the target, and no sink
+       moving by more than 0.1 ns after routing.
+     - own clock tree check at the tree stage: 0.373 ns at ss and 0.160 ns at ff in run tree-6f.
+       On the tree's routed nets after global routing (run groute-4, extracted) the skew is
+       0.778 ns and sinks moved by up to +0.687 ns, so the rule is missed (open).
+       ``flow/sink_shift.py`` reads the shift and is seen to fail on
+       ``tests/cases/sink_shift_moved.txt``
+   * - D5
+     - Every column gap carries data, so trunks left to the global router detour round the gaps'
+       mouths.
+     - serious
+     - The tree's nets down to the mids are routed and fixed ahead of the signal nets, and the
+       trunks to channel A and the north band run up the c2 to c3 gap.
+     - ``flow/trunk_check.py``: 13 of 44 trunk nets over 10% (worst +177%) on release 1.2's flow
+       (run base-1), none in runs tree-6d, groute-3 and groute-4 (worst +8.4%)

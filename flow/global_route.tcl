@@ -26,6 +26,8 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file $build/10_groute_congestion.rpt -congestion_iterations $route_iterations \
     -allow_congestion -verbose
 
+# The estimate gives the fixed clock nets no wire, since they have no guides, so the clock
+# latencies below read low (record tree-6)
 estimate_parasitics -global_routing
 foreach corner $corners {
     puts [format "after global routing, corner %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \

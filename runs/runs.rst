@@ -669,3 +669,33 @@ parasitics. Each run has a record in this folder.
      - 0 (router and sign-off)
      - 766,087
      - rc-10
+   * - base-1
+     - fdbaece (release 1.2's flow) on this session's placement, 4 threads
+     - global routing
+     - −0.988 (global-route parasitics)
+     - −29.2
+     - −0.024 (ss), −0.065 (ff)
+     - 104
+     - not run
+     - not read
+     - tree-6
+   * - groute-3
+     - run tree-6d's tree stage, the tree's nets down to the mids routed first, 8 threads
+     - global routing
+     - −1.270 (global-route parasitics)
+     - −95.1
+     - +0.410 (ss), +0.063 (ff)
+     - 0
+     - not run
+     - not read
+     - tree-6
+   * - groute-4
+     - cfb2fb1 from run tree-6f's tree stage, 8 threads
+     - global routing
+     - −1.109 (global-route parasitics, clock nets without wire)
+     - −42.1
+     - +0.397 (ss), +0.060 (ff), clock nets without wire
+     - 0
+     - not run
+     - not read
+     - tree-6

@@ -1,0 +1,378 @@
+Marlin-SLE flow
+===============
+
+``marlin_sle`` is built from its own checkout by make. Each stage is one Yosys, OpenROAD or KLayout
+script, and each reads the checkpoint that the stage before it wrote into the build folder, so a
+stage can be run again on its own. Release 1.2 (commit f9bb347) was built this way by run rc-10, and
+every figure below names its run. The runs are listed in ``runs/runs.rst``, with a record beside it
+for each run that decided something.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Contents
+   * - doc/
+     - specification, interface, plan review, integration notes and this document, in
+       reStructuredText
+   * - rtl/
+     - SystemVerilog, one module per file
+   * - tb/
+     - top-level testbench and the SRAM's simulation model
+   * - model/
+     - Python reference model and the generator of ``tests/cases/``
+   * - tests/
+     - benches of the own checks (scan shift, four-state) and their cases
+   * - constraints/
+     - SDC for the func and shift modes
+   * - flow/
+     - Yosys, OpenROAD and KLayout scripts, one per stage, and the own checks
+   * - signoff/
+     - sign-off configuration, locked limits and open items
+   * - runs/
+     - run table, records, layout pictures and report excerpts
+
+Stages
+------
+
+Runs repeat at a fixed thread count (``THREADS``, 8 by default). The stages write into ``BUILD``
+(``build/marlin_sle`` by default), and the sign-off configuration reads that folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it runs
+   * - ``make place``
+     - Synthesis, floorplan, power grid, taps, scan swap, global placement, chain stitching and
+       placement repair. Stitching starts and ends each core chain at the flip-flops beside its
+       scan pins. Output registers more than 300 um from their pins are moved beside them.
+   * - ``make cts``
+     - Clock trees and repair (``flow/cts.tcl``). The core tree is built by script: clkbuf_16 port
+       buffers, clkinv_16 trunks with a stage about every 1 mm, then point, mid and gate clone for a
+       gated register, or point and leaf for an ungated one, balanced at ss up to the latest point
+       by stages ahead of early points, mids and leaves (record tree-6). The lane and cfg_clk trees
+       come from the tree builder, and a register that it hangs on an inner net is moved to the
+       nearest leaf buffer. Mirroring runs in a session of its own (``flow/mirror.tcl``), so that
+       the stage repeats exactly (record repeat-1).
+   * - ``make global_route``
+     - The core tree's nets down to the mids are routed alone, global and detailed, and read back
+       with their paths FIXED (``flow/clock_route.tcl``), so that the signal route leaves them as
+       they are. Then global routing with 50 extra iterations against overflow, and antenna jumpers
+       on the guides. Antenna repair waits for the ECO round's extracted parasitics.
+   * - ``make detail_route``
+     - Detailed routing on met1 to met4 (``flow/detail_route.tcl``), which stops on any violation in
+       the router's report. ``flow/antenna.tcl`` runs no diode round in the release flow.
+   * - ``make eco``
+     - The six ECO rounds on the routed database, described below.
+   * - ``make finish gds``
+     - Filler, the final database, DEF and netlist, then the GDS.
+   * - ``make signoff``
+     - Every stage to GDS, ``signoff run signoff/marlin_sle.toml`` in func and shift at every
+       corner, then the own checks.
+   * - ``make handoff``
+     - The hand-off views from the final database and their check (Marlin-SLE integration notes,
+       section Hand-off views).
+
+ECO stage
+---------
+
+The ECO stage runs two ECO rounds on the routed database, then a buffering round and a sizing
+round, twice. Each round runs in a session of its own on parasitics extracted from its input
+(``flow/extract.tcl``, ``flow/eco.tcl``), and the stage ends with the routed timing report
+(``flow/correlate.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Round
+     - Kind
+     - What it does
+   * - 0, 1
+     - ECO
+     - Slow clock leaves are stepped up (``flow/clock_eco.tcl``), then design, setup and hold repair
+       run, without buf_1 or clock buffers (record eco-repeaters-1). Only new and resized cells are legalized, each to a site clear of its neighbours, and
+       the nets that changed are routed incrementally. Last, one antenna diode is put at each
+       failing pin (``flow/diodes.tcl``) and those nets are routed again.
+   * - 2
+     - buffering
+     - A buf_8 is put on the routed wire of each net with a slew, capacitance or antenna miss and at
+       least 0.5 ns of setup slack, wherever more than 800 um of wire hangs below one driver
+       (``flow/route_buffers.py``, ``flow/route_buffers.tcl``, record eco-buffer-1). Each piece is
+       then routed in a corridor of guides over its part of the old wire, in place of its global
+       route (record eco-corridor-1).
+   * - 3
+     - sizing
+     - Setup is repaired by sizing cells up only, hold is repaired, and the nets whose pins moved
+       are routed again (record eco-sizing-1). The drivers of nets that still miss a slew or
+       capacitance limit are stepped up (record eco-upsize-1).
+   * - 4
+     - buffering
+     - As round 2, but every net that still misses takes part whatever its slack, and a short one
+       gets a buffer at its driver (record eco-upsize-1).
+   * - 5
+     - sizing
+     - As round 3.
+
+Every routing in the stage reads the router's report. Where the report lists violations, the nets
+that it names and their neighbours are routed again, and the stage stops if any remain
+(``flow/reroute.tcl``). A round that stops on DRT-1231 runs again with the named cells moved.
+
+Rounds 4 and 5 read the SRAM's output capacitance limits 2 fF lower (``sram_cap_margin`` in
+``flow/back_end.tcl``, record eco-capmargin-1). We need the margin because OpenSTA's violator
+filter drops capacitance misses under 1 fF, which left run rc-9 with one SRAM pin 0.61 fF over at
+sign-off that the flow never saw.
+
+Sign-off and the own checks
+---------------------------
+
+``make signoff`` runs the ``signoff`` command and then the project's own checks. A miss whose row is
+in ``signoff/pending`` is reported as open, and any other miss fails the target. ``make signoff
+SIGNOFF_FLAGS=--record`` also writes ``runs/signoff.csv``. The table gives the bad input on which
+each check was seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Own check
+     - Script or target
+     - Seen to fail on
+   * - Scan shift simulation of the final netlist
+     - ``tests/scan_shift.py``
+     - a swapped chain pair
+   * - Four-state Icarus simulation, no control output unknown after each reset
+     - ``tests/four_state.py``
+     - a reset never applied
+   * - Clock tree check in both modes
+     - ``flow/clock_tree_check.tcl``
+     - limits cut to a tenth
+   * - Gray bus check, run with its failing case
+     - ``flow/gray_bus_check.tcl``
+     - limits cut to a hundredth
+   * - Final utilization figure
+     - ``make final-utilization``
+     - no case of its own
+   * - Bench from random start values
+     - ``make random-start``
+     - only the RTL before its assertion fix, and no failing case is kept
+
+CI
+--
+
+``.ci/run`` installs what is missing and calls ``make ci``. That runs the model's self-checks,
+``signoff run signoff/marlin_sle.toml --only lock,design,bench,coverage,mutants`` and the flow
+through global placement side by side, at 6 threads each (``CI_THREADS``), then ``signoff run
+--early`` on the placed database. The placement part checks for unconstrained endpoints, unmatched
+constraints, illegal macros and unconnected supplies, and runs the floorplan, outline and scan
+checks with their failing cases. It also runs the routing-report check (``make test-route-check``),
+which must reject release 1.0's last ECO report with its 6 shorts and a missing report, and pass a
+clean one.
+
+CI places without timing drive (``CI_PLACEMENT=fast``), because none of its checks depends on it.
+The release flow places timing-driven, which takes about 20 minutes on 8 threads (1,207 s in release
+1.0).
+
+.. list-table:: CI times against the 20-minute aim
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Commit
+     - Conditions
+     - Time
+   * - a6b41b1
+     - quiet machine
+     - 9 min 24 s
+   * - cac9238
+     - clean clone, 6 threads each, empty HOME, quiet machine
+     - 9 min 21 s
+   * - 00cc0fd
+     - clean clone, while a sign-off run shared the machine
+     - 10 min 40 s
+   * - f93ea30
+     - clean clone, beside the release run rc-10
+     - 9 min 9 s
+   * - 20a8afe
+     - clean clone, empty HOME, beside a sign-off run of release 1.2's build
+     - 12 min 23 s
+
+RTL freeze
+----------
+
+The RTL is frozen at commit aad4079 (run record "RTL freeze"). The first full pass called for no
+RTL change, because every miss that it found lies in the clock tree, routing or the flow, not in the
+logic. The outline that 45% starting utilization gives for the frozen netlist is now fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 3,149.16 x 2,102.56 um, 6,621,298 um²
+   * - Core
+     - (10.12, 10.88) to (3,139.04, 2,091.68) um, 3,128.92 x 2,080.80 um
+   * - Utilization at the floorplan
+     - 45.00% (cells after scan 601,482 um², SRAMs 2,276,308 um²)
+
+A later RTL change needs a reason from a report, a review or a failing test, and names it. Two
+changes since then touch only assertions, and the synthesized netlist stays the frozen one byte for
+byte (same record). The SRAM model's same-word check and the top level's write-after-read check
+wait for the first core edge in reset, so that the bench can start from random values
+(``make random-start``). The top level's check does so in simulation alone, because its first form
+changed the synthesized netlist by 27 cells.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Release
+     - Commit
+     - Run
+     - Sign-off
+   * - 1.2
+     - f9bb347
+     - rc-10
+     - SIGNOFF PASS
+   * - 1.1
+     - f844f21
+     - rc-6
+     - met timing, failed electrical (625 slew and 23 capacitance misses), antenna (137 nets) and
+       clocks
+   * - 1.0
+     - fa5edb2
+     - rc-3
+     - 6 met1 shorts with u_err0, must not be used
+
+Against release 1.1, release 1.2 changes only the ECO stage. Buffered pieces are routed in
+corridors over their old wire (record eco-corridor-1). The sizing rounds step up the drivers of nets
+that still miss a limit, and a second buffering and sizing round follows (record eco-upsize-1). The
+last two rounds read the SRAM's output capacitance limits 2 fF lower (record eco-capmargin-1).
+
+Open items
+----------
+
+``signoff/pending`` lists what the last sign-off run left open, each with its figure and run.
+Release 1.2's sign-off left no check open, and the two rows left are the project's own.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+On release 1.2's extracted final database the core tree has 3.967 ns of insertion and 1.362 ns of
+skew at ss, against 3.5 ns and 0.7 ns (pending row clock_tree_targets). Run rc-7 gave 3.970 ns and
+1.318 ns, and release 1.1 gave 4.570 ns and 1.871 ns. The sign-off's clocks check (port registers,
+clock-pin slew) passes.
+
+The flow now builds the plan's second revision of the tree (record tree-6). At the tree stage it
+reads 2.957 ns of insertion and 0.373 ns of skew at ss (run tree-6f), against 3.946 ns and 0.921 ns
+for release 1.2's flow on the same placement, and its trunks are routed within 10% of their
+Manhattan length, where release 1.2's guides ran up to 177% over it. Once the tree's nets are
+routed and extracted, though, it reads 3.536 ns and 0.778 ns at ss before the leaf nets are
+routed, with sinks up to 0.687 ns later than the tree stage planned (run groute-4). The tree
+stage's estimate of the routed clock nets is too low, and its cause is the next work. The new flow
+has not been through detailed routing, the ECO stage or the sign-off, so release 1.2 stays the
+signed-off release.
+
+Routing check of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's routing check does not see shorts with an SRAM's obstruction, which is a fault of the
+``signoff`` command. It read 0 on release 1.0's database, whose router report lists 6 met1 shorts
+with u_err0, and again with signoff 1.6d (runs routing-retry-1 to routing-retry-4). Its DRC reads
+the SRAM as a black box. The flow's stop on any violation in the router's report stands in for it,
+and ``make test-route-check`` shows that check rejecting release 1.0's report. The item is the
+pending row routing_macro_shorts, a 'tool:' row.
+
+Margins
+~~~~~~~
+
+Setup at ss is met by +0.018 ns and hold at ff by +0.027 ns, both on the SRAM's typical-only view.
+The least capacitance slack on an SRAM output is about 1 fF (+1.03 fF at u_corr_odd's dout0[5] by
+the flow's extraction, run eco-capmargin-1), and the least slew slack is 0.2 ps (u_regs/_2014_/Y).
+The sign-off found no miss.
+
+Routing across SRAM row R2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture flops of the SRAMs' port-1 reads still lie across row R2 from their pins. At rc-7's
+global placement 225 SRAM capture flops were more than 100 um from their pins, and moving them raised
+global-route overflow (runs capture-1 and capture-2). The route corridors keep the buffered pieces
+of those nets on their old wire (record eco-corridor-1).
+
+In release 1.2, 4 nets carry more than 1 mm of wire beyond what their pins need
+(``flow/net_detours.py``, ``runs/rc-10/detours.txt``), against 54 in rc-7 and 128 in release 1.1.
+Global placement puts 192 nets straight across the row (``flow/row_crossings.py``). Most of them
+come from the 8:1 table-read multiplexer, whose mux4 cells take words from both channels (record
+eco-buffer-1). A register on each side of the row took that to 74, but the placer put the channel-B
+register at the north mouth of the c1 to c2 gap and global routing overflowed at 2,123 places, so
+the RTL change was taken back (record "RTL freeze"). With the three registers held in their
+channels while global placement ran, there were 77 crossings and 100 overflows (run rtl-table-2),
+but that run's first ECO round stopped on 8 routing violations that it could not clear.
+
+Global routing ended with 104 overflows in release 1.2 (the same in rc-7 and rc-9) and 109 in
+release 1.1, most at channel B's mouth beside the front end's fence and at the north mouth of the
+c1 to c2 gap, and detailed routing cleared them. With the core tree's nets routed first and the
+met1 and met2 adjustments at 0.35 and 0.3, global routing ends with none (record tree-6).
+
+ECO round 0
+~~~~~~~~~~~
+
+ECO round 0's rerouting took setup from +0.043 ns to −10.722 ns in rc-7, rc-9 and rc-10, and round
+1 recovered it. The worst path ran through wire25053, a clkbuf_1 that round 0's design repair put
+on a net of 0.919 pF once routed. Round 0 repairs on extracted parasitics, where a net that repair
+makes has no estimate, so each repeater is sized for its pins alone (record eco-repeaters-1). The
+ECO rounds now bar buf_1 and the clock buffers, which made wire25053 a buf_2 in a replay of round 0
+on global-route parasitics. The cause itself stays, since OpenROAD gives no estimate beside
+extracted parasitics, and a full ECO stage has not run with the change.
+
+Repeatability
+~~~~~~~~~~~~~
+
+rc-6's clock tree stage gave a different database from rc-5's and rc-3's, from the same placement
+and unchanged settings (one more instance mirrored at legalization), and global routing then had
+109 overflows against 88. optimize_mirroring breaks ties in the order of the nets' addresses in
+memory, which in a long session depends on the thread count and even on the length of the scripts
+sourced (record repeat-1). The tree stage now mirrors in a session of its own, and gave the same
+database at 2, 3 and 4 threads. The placement stage also ends with optimize_mirroring in a long
+session and was not changed or tested.
+
+Known weaknesses
+----------------
+
+These were found by the bench and by reading the design.
+
+- Deskew drops one non-marker word a cycle while it searches. A lane whose phase moves by a whole
+  cycle within about 100 cycles of a search can leave one extra word queued, and the marker then
+  shows a cycle late (a spread of 2 on 3 of 12 seeds of an earlier bench). The bench now moves lane
+  phases only while no words are written, and the spread is 1 over 24 seeds.
+- The default mutant draw catches 29 of 30 (19 of 20 control mutants) and ``--seed 3`` catches 26 of
+  30 (18 of 20), both over their bars. The survivors change no port, each for a reason read from
+  the RTL and listed in the run record "Mutants over three draws". They are judged equivalent by
+  reading, not proved.
+- The four-state reset check fails when a lane reset is never applied (``make four-state`` runs
+  that case). It still checks only that no control output is unknown, not the values.
+- The bench runs from zeros and the mutants from all ones. ``make random-start`` runs the resets
+  and workload cases from random start values at one seed, not the whole bench. Seeds 1 and 4 were
+  run by hand.
+- The bench cases' update settings (a smoothing filter) do not make the learning loop converge,
+  because the error points are phase while the drive sets the phase step. With the specification's
+  recommended settings (a backward-difference filter, γ and α from the tuning slope), the reference
+  model's loop on the workload plant stays below a tenth of its first sweep's RMS phase error from
+  sweep 15 (189 against 6,619 phase LSBs at sweep 29, run record "Learning loop convergence"). The
+  bench case ``converge`` runs those settings on the workload plant for 30 sweeps, and in
+  ``make bench`` the RTL matched the model bit for bit in a run of 2.4 s. ``make model-check``
+  fails the case unless the RMS of its last sweep is at most a tenth of its first (same record).
+  The register ranges cap the loop gain at a quarter of the tuning slope times L/1024.
+- The cell count is 56% over the plan's 37,000, mostly in the demodulator's multipliers, the
+  update's addend buffer and the flip-flop elastic buffers (run record "First synthesis and the
+  filter size").
