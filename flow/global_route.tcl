@@ -19,6 +19,10 @@ source flow/front_end.tcl
 
 # The clock nets are routed and fixed already (flow/clock_route.tcl): global routing leaves them
 # out and counts their wires as blockage.
+set clock_wired {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { dict set clock_wired [$net getName] 1 }
+}
 # Lower layers lose more capacity to cell pins and the met1 rails
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -58,6 +62,17 @@ sta::redirect_file_end
 # -allow_congestion here the rerouted guides are marked congested, and detailed routing refuses
 # them (DRT-0352).
 repair_antennas -jumper_only -ratio_margin $antenna_margin -allow_congestion
+
+# The antenna repair leaves a wire on every net, drawn along its guides. Detailed routing takes
+# them as routed beside the fixed clock wires, and stopped on pins without access (DRT-1231, run
+# dr-1), so only the clock route's wires stay.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" || [dict exists $clock_wired [$net getName]]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+}
+puts "antenna repair wires dropped: $dropped, clock route wires kept: [dict size $clock_wired]"
 check_placement -verbose
 global_connect
 
