@@ -247,10 +247,10 @@ with the tree's targets still missed (3.967 ns of insertion and 1.362 ns of skew
      - At most 0.45 ns at the tree stage, early branches delayed up to the target, and no sink
        moving by more than 0.1 ns after routing.
      - own clock tree check at the tree stage: 0.373 ns at ss and 0.160 ns at ff in run tree-6f.
-       On the tree's routed nets after global routing (run groute-4, extracted) the skew is
-       0.778 ns and sinks moved by up to +0.687 ns, so the rule is missed (open).
-       ``flow/sink_shift.py`` reads the shift and is seen to fail on
-       ``tests/cases/sink_shift_moved.txt``
+       Routed in detail (run dr-1) the skew is 0.584 ns at ss and 0.213 ns at ff, but sinks move
+       by −0.010 to +0.382 ns at ss, so the 0.1 ns rule is missed (open). The reading of 0.778 ns
+       on groute-4 counted the antenna repair's guide wires. ``flow/sink_shift.py`` reads the
+       shift and is seen to fail on ``tests/cases/sink_shift_moved.txt``
    * - D5
      - Every column gap carries data, so trunks left to the global router detour round the gaps'
        mouths.
@@ -258,4 +258,5 @@ with the tree's targets still missed (3.967 ns of insertion and 1.362 ns of skew
      - The tree's nets down to the mids are routed and fixed ahead of the signal nets, and the
        trunks to channel A and the north band run up the c2 to c3 gap.
      - ``flow/trunk_check.py``: 13 of 44 trunk nets over 10% (worst +177%) on release 1.2's flow
-       (run base-1), none in runs tree-6d, groute-3 and groute-4 (worst +8.4%)
+       (run base-1), none in runs tree-6d, groute-3 and groute-4 (worst +8.4%), and none after
+       detailed routing in run dr-1 (worst +7.2%)

@@ -696,21 +696,32 @@ placed north of the fence at the west edge (rc-2, and release 1.0 in run rc-3, w
 beyond the reach). A fence of its own within the reach (run reach-1) kept it there but packed the
 update beside the c1 to c2 gap and overflowed global routing, so release 1.0 leaves it unfenced.
 
-The core clock enters beside the keep-out and its tree must reach every sink within 3.5 ns at ss.
-Clkbuf_16s in parallel take the port's net, and each drives the first stage of up to four
-trunks. A trunk is a chain of clkinv_16 stages about 1.5 mm apart that runs north to channel B,
-along it, and up a gap between SRAM columns, or along the front end's east side, to a distribution
-point. The trunk nets keep the default width, because global routing, which ends with overflow
-left, drops a non-default rule one net at a time with 50 more iterations each. Each distribution
-point is a clkinv_16 at the centre of up to four subs, each sub a clkinv_16 at the centre of up to
-eight mids, and each mid a clkbuf_16 at the centre of up to eight leaf drivers. A leaf driver is a
-clkbuf_4 for up to 12 ungated registers and SRAM clock pins, or a clone of a clock gate for up to
-six of its registers, every clone with the gate's enable and test-mode inputs, so one gating level
-remains. Subs and points group only sinks of one channel or of the front end, so that no group
-spans an SRAM row. Every sink sees an even count of inversions, and the tree stage checks it.
-Points that arrive early get clkbuf_16 stages at their input, and mids that arrive early step down
-in drive strength, so the tree is balanced at the trunk by stages and below the points by drive
-strength. Each elastic buffer keeps its write side, synchronizers and read side together so that
+The core clock enters beside the keep-out and its tree must reach every sink within 3.5 ns at ss,
+with at most 0.7 ns of skew. Clkbuf_16 port buffers in parallel take the port's net, and each
+drives up to four trunks. A trunk is a chain of clkinv_16 stages about 1 mm apart, shared by up to
+four distribution points within 600 um of each other. Trunks to channel A, row R1 and the north
+band run up the gap between SRAM columns c2 and c3. The trunks and every other tree net down to the
+mids are routed on met3 and met4 ahead of the signal nets and are then fixed, so that global
+routing cannot detour them.
+
+Below the trunk a gated register sees three levels. A distribution point (clkinv_16 or clkinv_8)
+drives up to eight mids within 500 um, a mid (clkinv_8) drives up to eight gate clones within
+150 um, and a clone of the clock gate clocks up to six of its registers within 50 um. Every clone
+has the gate's enable and test-mode inputs, so one gating level remains. Ungated registers and SRAM
+clock pins see two levels, a point that drives up to 16 leaves and a leaf (clkinv_8) for up to 12
+sinks within 50 um. Points group only sinks of one channel or of the front end, so that no group
+spans an SRAM row, and every sink sees an even count of inversions.
+
+The tree stage plans each sink's arrival from pin and port (0.70 ns), the trunk by length (0.266 ns
+per mm on met4, 0.249 on met3) and its local levels (1.45 ns gated, 1.0 ns ungated), and prints the
+planned and the built arrival of each point. Only the latest point sets insertion, so the others are
+brought up to it. Early points first step down a drive size, and then points, mids and ungated
+leaves that still lag take clock buffer stages at their inputs. The planning figures are those of a
+lone routed trunk (run trial-trunk-1). Among the routed signal nets a clock wire loads 0.191 fF/um
+on met3 and 0.162 on met4 at ss, against the 0.117 and 0.128 that the tree stage takes, so sinks
+arrive up to 0.38 ns later than the stage plans them (run dr-1).
+
+Each elastic buffer keeps its write side, synchronizers and read side together so that
 its Gray buses are short.
 
 Test plan

@@ -699,3 +699,13 @@ parasitics. Each run has a record in this folder.
      - not run
      - not read
      - tree-6
+   * - dr-1
+     - cfb2fb1 from run groute-4's database, the antenna repair's guide wires removed, 8 threads
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - 0 (groute-4)
+     - 0
+     - not read
+     - dr-1

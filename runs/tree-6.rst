@@ -168,11 +168,11 @@ the time goes. The loads of the routed nets are 1.5 to 2 times the estimate:
      - 0.175, 0.283 ns
 
 core_trunk_12_2_net carries about 0.23 fF of wire per um once extracted, against the trial
-trunk's 0.128. No signal net was routed yet, so the extra capacitance comes from the clock wires
-themselves. The likeliest cause is that the 27 trunks run side by side at minimum spacing along
-channel B and up the c2 to c3 gap, where the trial trunk ran alone. That is to be tested next with
-a spacing rule on the trunk nets, and the tree stage's clock RC taken from this design's routed
-clock nets rather than from a lone trunk.
+trunk's 0.128. This record first put that down to the 27 trunks running side by side. Run dr-1
+found the cause elsewhere: the antenna repair at the end of global routing leaves a wire along the
+guides on every net, stacked where guides share a line, and the extraction counted them as routed
+neighbours. Routed in detail, the same tree reads 3.303 ns and 0.584 ns at ss (record "Routed core
+tree, run dr-1").
 
 Against release 1.2's flow
 --------------------------
