@@ -89,10 +89,38 @@ gives the load of a clock wire in each setting:
      - 0.191
      - 0.162
 
-Resistance fits to 0.240 and 0.235 ohm/um at ss. With 0.191 and 0.162 fF/um at ss and 0.162 and
-0.138 at ff as the tree stage's clock RC, the estimate on tree-6f's tree reads 3.338 and 0.581 ns,
-within 0.04 ns of the routed figures, and the sinks move by −0.217 to +0.118 ns at ss (mean
-−0.084) and −0.070 to +0.055 ns at ff. The mean is then right but single branches still move by up
-to 0.22 ns, so the 0.1 ns rule needs a correction by branch, not only a better wire value. That RC
-is not in the flow yet, since it changes the tree that the stage builds and has not been through a
-full run.
+Resistance fits to 0.240 and 0.235 ohm/um at ss. The tree stage's estimate was read on tree-6f's
+tree with other clock RC values, and each sink's reading set against its routed arrival in dr-1.
+A correction by branch was tried as well: each leaf driver's offset between the clock route's
+extracted nets alone and the lone-trunk estimate (groute-4's clock route, extracted with nothing
+else routed), less the mean offset, added to the sinks below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage clock RC, ss (met3, met4 in fF/um)
+     - Insertion, skew at ss on the estimate
+     - Routed against estimate, ss
+     - ff
+   * - 0.117, 0.128 (lone trunk, the flow)
+     - 2.957, 0.373 ns
+     - −0.010 to +0.382 ns, mean +0.199
+     - +0.006 to +0.151 ns
+   * - 0.191, 0.162 (fit to dr-1's routed clock nets)
+     - 3.338, 0.581 ns
+     - −0.217 to +0.118 ns, mean −0.084
+     - −0.070 to +0.055 ns
+   * - 0.170, 0.150 (ff 0.145, 0.128)
+     - 3.226, 0.506 ns
+     - −0.155 to +0.164 ns, mean 0.000
+     - −0.048 to +0.071 ns
+   * - 0.170, 0.150, and the offset by leaf driver
+     - not read
+     - −0.091 to +0.107 ns, mean +0.004
+     - −0.019 to +0.043 ns
+
+A better wire value alone leaves single branches 0.16 ns off, and the offset by leaf driver brings
+the worst sink to 7 ps over the 0.1 ns rule. These are readings of one built tree, not a tree
+built with those values: a tree stage that balances on them has to be built twice, the first
+pass's tree nets routed and extracted for the offsets, and then judged after detailed routing.
+Neither is in the flow yet, since neither has been through a full run.
