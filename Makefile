@@ -74,7 +74,7 @@ $(BUILD)/6_global_place.odb: $(BUILD)/5_scan_swap.odb flow/global_place.tcl $(SD
 $(BUILD)/7_scan_stitch.odb: $(BUILD)/6_global_place.odb flow/scan_stitch.tcl $(SDC) $(SRAM_VIEWS)
 	$(call run_stage,7_scan_stitch,$(RUN_OPENROAD) flow/scan_stitch.tcl)
 
-$(BUILD)/8_place.odb: $(BUILD)/7_scan_stitch.odb flow/place.tcl $(SDC) $(SRAM_VIEWS)
+$(BUILD)/8_place.odb: $(BUILD)/7_scan_stitch.odb flow/place.tcl flow/mirror.tcl $(SDC) $(SRAM_VIEWS)
 	$(call run_stage,8_place,$(RUN_OPENROAD) flow/place.tcl)
 
 # CI: the flow through global placement and chain stitching, then its constraint, supply,

@@ -715,21 +715,7 @@ unset_dont_touch [get_cells *_clk_port]
 join_front_end
 legalize
 
-# Mirroring in a session of its own. optimize_mirroring visits the nets in the order of their
-# addresses in memory and keeps the first of two equal gains. In this long session that order, and
-# with it the result, changed with the thread count and with the length of the scripts sourced
-# (run repeat-1). A session that only reads the database repeats exactly, and the orientations that
-# it chose are set here by name.
-write_db $build/9_cts_legal.odb
-exec [info nameofexecutable] -no_init -exit -threads 1 flow/mirror.tcl >@ stdout 2>@ stderr
-set mirrored [open $build/9_cts_mirrored.txt]
-while {[gets $mirrored line] >= 0} {
-    lassign $line name orient x y
-    set inst [$block findInst $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-}
-close $mirrored
+mirror_by_name 9_cts
 check_placement -verbose
 global_connect
 write_db $build/9_cts.odb

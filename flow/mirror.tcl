@@ -1,6 +1,7 @@
-# Mirroring of the legalized tree database, for flow/cts.tcl
+# Mirroring of a legalized database (MIRROR_STAGE, 8_place or 9_cts), for mirror_by_name
 source flow/settings.tcl
-read_db $build/9_cts_legal.odb
+set stage $::env(MIRROR_STAGE)
+read_db $build/${stage}_legal.odb
 pad_masters
 
 set block [ord::get_db_block]
@@ -8,7 +9,7 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getOrient] }
 optimize_mirroring
 
-set mirrored [open $build/9_cts_mirrored.txt w]
+set mirrored [open $build/${stage}_mirrored.txt w]
 set count 0
 foreach inst [$block getInsts] {
     if {[$inst getOrient] eq [dict get $before [$inst getName]]} continue

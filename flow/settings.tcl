@@ -161,6 +161,26 @@ proc pad_masters {} {
     }
 }
 
+# Mirroring in a session of its own. optimize_mirroring visits the nets in the order of their
+# addresses in memory and keeps the first of two equal gains. In a long session that order, and
+# with it the result, changed with the thread count and with the length of the scripts sourced
+# (run repeat-1). A session that only reads the database repeats exactly, and the orientations that
+# it chose are set here by name.
+proc mirror_by_name {stage} {
+    global build
+    set block [ord::get_db_block]
+    write_db $build/${stage}_legal.odb
+    exec env MIRROR_STAGE=$stage [info nameofexecutable] -no_init -exit -threads 1 flow/mirror.tcl >@ stdout 2>@ stderr
+    set mirrored [open $build/${stage}_mirrored.txt]
+    while {[gets $mirrored line] >= 0} {
+        lassign $line name orient x y
+        set inst [$block findInst $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    close $mirrored
+}
+
 # Legalization with the padded masters kept row_end_clearance sites from the ends of their rows.
 # With a padded conb_1 seven sites from a row's start and hold buffers at the lane pins, outside the
 # core, detailed_placement crashed in its padding check (signal 11 in PlacementDRC::checkPadding,

@@ -120,9 +120,12 @@ What was not checked
 
 - Global routing and the later stages did not run on any of these databases, so the overflow of
   the fixed stage is not known.
-- ``flow/place.tcl`` also ends with ``optimize_mirroring`` in a long session and has the same
-  hazard. rc-5 and rc-6 gave identical placements at one thread count, but the placement stage was
-  not run at two.
+- The placement stage ended with ``optimize_mirroring`` in its long session too. It now mirrors in a
+  session of its own as well (``mirror_by_name`` in ``flow/settings.tcl``). Run from the same
+  scan-stitched database at 2 and 3 threads, ``flow/place.tcl`` gave the same database, by a digest
+  of every instance's master, place and orientation and of every net's pins, with 22,758 cells
+  mirrored in both. The digest equals that of the placement which record tree-6 built at 12 threads
+  with the old step, so the change leaves the release flow's placement as it was.
 - rc-6's own database was not rebuilt, since its commit predates the present flow. The cause
   above is the one that the runs here show, and it matches rc-6's figures.
 - An OpenROAD build with the pull request above was not tried, and the installed build's sources
