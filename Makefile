@@ -249,14 +249,24 @@ trial-trunk: flow/trial_trunk.tcl $(SETTINGS) flow/reroute.tcl
 .PHONY: cts check-clock-tree test-check-clock-tree
 cts: $(BUILD)/9_cts.odb
 
-$(BUILD)/9_cts.odb: $(BUILD)/8_place.odb flow/cts.tcl flow/mirror.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
-	$(call run_stage,9_cts,$(RUN_OPENROAD) flow/cts.tcl)
+# The tree is built twice. The first pass's tree nets are routed and extracted, and the second pass
+# balances on the estimate plus each leaf driver's offset between the two.
+$(BUILD)/9_cts_first.odb: $(BUILD)/8_place.odb flow/cts.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,9_cts_first,env CTS_FIRST_PASS=1 $(RUN_OPENROAD) flow/cts.tcl)
+
+$(BUILD)/9_clock_offsets.txt: $(BUILD)/9_cts_first.odb flow/clock_route.tcl flow/clock_latency.tcl flow/reroute.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,9_clock_offsets,env CLOCK_PASS=offsets CLOCK_DB=$(BUILD)/9_cts_first.odb $(RUN_OPENROAD) flow/clock_route.tcl)
+
+$(BUILD)/9_cts.odb: $(BUILD)/8_place.odb $(BUILD)/9_clock_offsets.txt flow/cts.tcl flow/mirror.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
+	$(call run_stage,9_cts,env CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt $(RUN_OPENROAD) flow/cts.tcl)
 
 # Insertion delay and skew of every clock at both corners, in each mode
 check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl $(SDC)
-	$(call run_stage,check_clock_tree_func,env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb SINK_ARRIVALS=$(BUILD)/sinks_tree_func.txt $(RUN_OPENROAD) flow/clock_tree_check.tcl)
+	$(call run_stage,check_clock_tree_func,env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt \
+		SINK_ARRIVALS=$(BUILD)/sinks_tree_func.txt $(RUN_OPENROAD) flow/clock_tree_check.tcl)
 	@grep -E "^(ok|FAIL|note)" $(BUILD)/check_clock_tree_func.log
-	$(call run_stage,check_clock_tree_shift,env MODE=shift CHECK_DESIGN=$(BUILD)/9_cts.odb $(RUN_OPENROAD) flow/clock_tree_check.tcl)
+	$(call run_stage,check_clock_tree_shift,env MODE=shift CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt \
+		$(RUN_OPENROAD) flow/clock_tree_check.tcl)
 	@grep -E "^(ok|FAIL|note)" $(BUILD)/check_clock_tree_shift.log
 
 # The clock tree check must reject the built trees with its limits cut to a tenth

@@ -74,9 +74,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Offsets of the first pass's routed tree (flow/clock_route.tcl), added on the estimate to the core
+# sinks of each leaf driver
+set offsets {}
+if {[info exists ::env(CLOCK_OFFSETS)]} {
+    if {$routed} { error "CLOCK_OFFSETS is for the tree stage's estimate, and $design is routed" }
+    set file [open $::env(CLOCK_OFFSETS)]
+    while {[gets $file line] >= 0} {
+        lassign $line corner driver offset
+        dict set offsets $corner $driver $offset
+    }
+    close $file
+    if {![dict size $offsets]} { error "no offsets in $::env(CLOCK_OFFSETS)" }
+    puts "parasitics: with the routed tree's offsets at [dict size [dict get $offsets slow]] leaf drivers"
+}
+proc leaf_driver {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return "" }
+    return [[$driver getInst] getName]
+}
+
 # Sink latencies, rising edge
 foreach {name pin} $sinks {
+    set driver [expr {[dict size $offsets] ? [leaf_driver $pin] : ""}]
     foreach {clock corner latency} [clock_latencies $pin rise] {
+        if {$clock eq "core_clk" && [dict exists $offsets $corner $driver]} {
+            set latency [expr {$latency + [dict get $offsets $corner $driver]}]
+        }
         dict lappend latencies($clock,$corner) $name $latency
     }
 }

@@ -496,6 +496,31 @@ foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet -hierarchi
     if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} continue
     dict set sink_pins $iterm $pin
 }
+
+# Second pass: each leaf driver's offset at the slow corner, the first pass's tree nets routed and
+# extracted against their placement estimate (flow/clock_route.tcl). Routed tree nets load 1.6 to
+# 2.1 times their estimate, and unevenly (run groute-4).
+set offsets {}
+if {[info exists ::env(CLOCK_OFFSETS)]} {
+    set file [open $::env(CLOCK_OFFSETS)]
+    while {[gets $file line] >= 0} {
+        lassign $line corner driver offset
+        if {$corner eq "slow"} { dict set offsets $driver $offset }
+    }
+    close $file
+    if {![dict size $offsets]} { error "no slow-corner offsets in $::env(CLOCK_OFFSETS)" }
+    puts "leaf drivers with a routed-tree offset: [dict size $offsets]"
+}
+proc sink_arrival {iterm} {
+    global sink_pins offsets
+    set arrival [get_property [dict get $sink_pins $iterm] arrival_max_rise]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[dict exists $offsets [$driver getName]]} {
+        set arrival [expr {$arrival + [dict get $offsets [$driver getName]]}]
+    }
+    return $arrival
+}
+
 proc point_latencies {} {
     global points sink_pins
     set result {}
@@ -504,7 +529,7 @@ proc point_latencies {} {
         set values {}
         foreach iterm [tree_sinks [output_net $input]] {
             if {![dict exists $sink_pins $iterm]} continue
-            lappend values [get_property [dict get $sink_pins $iterm] arrival_max_rise]
+            lappend values [sink_arrival $iterm]
         }
         dict set result [[$input getInst] getName] [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
     }
@@ -515,7 +540,7 @@ proc latest_below {input} {
     set latest 0.0
     foreach iterm [tree_sinks [output_net $input]] {
         if {![dict exists $sink_pins $iterm]} continue
-        set latest [expr {max($latest, [get_property [dict get $sink_pins $iterm] arrival_max_rise])}]
+        set latest [expr {max($latest, [sink_arrival $iterm])}]
     }
     return $latest
 }
@@ -655,7 +680,7 @@ set core_sinks {}
 foreach point $points {
     foreach iterm [tree_sinks [output_net [lindex $point 0]]] {
         if {[dict exists $sink_pins $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
-            dict set core_sinks [get_full_name [dict get $sink_pins $iterm]] [get_property [dict get $sink_pins $iterm] arrival_max_rise]
+            dict set core_sinks [get_full_name [dict get $sink_pins $iterm]] [sink_arrival $iterm]
         }
     }
 }
@@ -689,7 +714,11 @@ dict for {iterm pin} $sink_pins {
 }
 report_checks -path_delay max -corner slow -from $latest -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
-# Tree before repair; CTS_TREE_ONLY stops here, for work on the tree alone
+# Tree before repair. The first pass ends here, and so does CTS_TREE_ONLY, for work on the tree alone.
+if {[info exists ::env(CTS_FIRST_PASS)]} {
+    write_db $build/9_cts_first.odb
+    exit
+}
 write_db $build/9_cts_tree.odb
 if {[info exists ::env(CTS_TREE_ONLY)]} { exit }
 

@@ -15,11 +15,17 @@ set layer_rc {
     met5 1.781e-05 1.54087e-04
 }
 
-# Clock wires in kohm/um and pF/um, met3 then met4, fitted so that the placement estimate of a
-# clkinv_16 trunk with a stage every 1 mm gives the routed and extracted stage delay (run
-# trial-trunk-1). The layer values above cost such a trunk 0.397 ns per mm at ss against 0.266 on
-# met4 and 0.249 on met3 once extracted.
+# Clock wires in kohm/um and pF/um, met3 then met4. A clock net routed among the signal nets loads
+# more than one routed alone: by layer, the tree's nets carried 0.191 and 0.162 fF/um at ss once
+# every net was routed (run dr-1), against 0.117 and 0.128 fitted to a lone trunk (run
+# trial-trunk-1). The values below take the tree stage's mean error on dr-1's sinks to zero.
 set clock_rc {
+    slow {2.40e-04 1.70e-04 2.35e-04 1.50e-04}
+    fast {1.34e-04 1.45e-04 1.30e-04 1.28e-04}
+}
+
+# The lone trunk's fit, for the clock route's offsets by branch (flow/clock_route.tcl)
+set lone_clock_rc {
     slow {2.2574e-04 1.1657e-04 2.2900e-04 1.2836e-04}
     fast {1.2139e-04 9.9334e-05 1.2106e-04 1.0539e-04}
 }
