@@ -115,5 +115,8 @@ if {$pass eq "offsets"} {
     read_lef $cell_lef
     read_lef $sram_lef
     read_def $build/9_clocks.def
+    supply_rules
+    global_connect
+    if {![llength [[ord::get_db_block] getGlobalConnects]]} { error "no supply rules in the database" }
     write_db $build/9_clocks.odb
 }

@@ -56,7 +56,8 @@ source flow/reroute.tcl
 source flow/clock_eco.tcl
 source flow/diodes.tcl
 source flow/route_buffers.tcl
-foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef }
+foreach corner $corners { read_flat_spef $corner $::env(ECO_SPEF)_$corner.spef }
+require_annotation
 
 proc summary {label} {
     global corners

@@ -61,6 +61,8 @@ proc extract_corners {prefix} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rcx_rules($corner)
         write_spef ${prefix}_$corner.spef
+        flat_divider ${prefix}_$corner.spef
     }
-    foreach corner $corners { read_spef -corner $corner ${prefix}_$corner.spef }
+    foreach corner $corners { read_flat_spef $corner ${prefix}_$corner.spef }
+    require_annotation
 }

@@ -306,3 +306,76 @@ proc read_timing {sdc} {
     }
     read_sdc $sdc
 }
+
+# The netlist is flat, and its names hold '/' (u_err0/net23583). write_spef declares '/' as the
+# divider, and read_spef then looks for an instance u_err0 and finds no net: in release 1.2's flow
+# 60,930 of the drivers were left without parasitics (ECO, timing and clock checks read such nets
+# as bare pins), and a 1.26 pF net that sign-off timed at -6.07 ns read +3.37 ns in rc-12's ECO.
+# The files declare '|' instead, which no name holds, so that '/' is part of each flat name; the
+# session reads them with '|' as its own divider and goes back to '/' for the SDC's names.
+proc flat_divider {file} {
+    set handle [open $file r+]
+    set offset 0
+    for {set line 0} {$line < 30 && [gets $handle text] >= 0} {incr line} {
+        if {[string match "*DIVIDER *" $text]} {
+            if {[string trim [string range $text 9 end]] ni {/ |}} { error "$file: divider [string range $text 9 end]" }
+            seek $handle $offset
+            puts -nonewline $handle "*DIVIDER |"
+            close $handle
+            return
+        }
+        set offset [tell $handle]
+    }
+    close $handle
+    error "$file: no *DIVIDER line in its header"
+}
+
+# Reads one corner's SPEF (corner "" in a session with one corner)
+proc read_flat_spef {corner file} {
+    flat_divider $file
+    set_hierarchy_separator |
+    set code [catch {read_spef {*}[expr {$corner eq "" ? "" : "-corner $corner"}] $file} result]
+    set_hierarchy_separator /
+    if {$code} { error $result }
+    puts "parasitics: $file read"
+}
+
+# Fails if a driver with loads has no parasitics once every corner is read. Tie cells' constant
+# nets carry no timing, and the history banks' unused second read port drives no load.
+proc require_annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+        error "require_annotation: no count in report_parasitic_annotation: [string range $text 0 200]"
+    }
+    set missing {}
+    set skipped 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} continue
+        if {[regexp {/(HI|LO)$} $line]} { incr skipped; continue }
+        set pin [get_pins -quiet $line]
+        if {$pin eq ""} { error "require_annotation: unparsed line '$line'" }
+        set net [get_nets -of_objects $pin]
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+        if {[llength $loads]} { lappend missing $line } else { incr skipped }
+    }
+    puts "parasitics: $count drivers without parasitics, [llength $missing] of them with loads"
+    if {[llength $missing]} {
+        error "require_annotation: [llength $missing] drivers with loads have no parasitics: [lrange $missing 0 19]"
+    }
+}
+
+# Supply connections of every cell, the SRAMs' vccd1 and vssd1 among them. The rules live in the
+# database, and a database read from a DEF (flow/clock_route.tcl) has none, so that global_connect
+# then ties nothing added later: in rc-12 the ECO's buffers and every filler were left unpowered.
+proc supply_rules {} {
+    global power_net ground_net
+    add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+    add_global_connection -net $power_net -pin_pattern {^VPB$}
+    add_global_connection -net $power_net -pin_pattern {^vccd1$}
+    add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+    add_global_connection -net $ground_net -pin_pattern {^VNB$}
+    add_global_connection -net $ground_net -pin_pattern {^vssd1$}
+}
