@@ -58,8 +58,11 @@ Runs repeat at a fixed thread count (``THREADS``, 8 by default). The stages writ
        gated register, or point and leaf for an ungated one, balanced at ss up to the latest point
        by stages ahead of early points, mids and leaves (record tree-6). The lane and cfg_clk trees
        come from the tree builder, and a register that it hangs on an inner net is moved to the
-       nearest leaf buffer. Mirroring runs in a session of its own (``flow/mirror.tcl``), so that
-       the stage repeats exactly (record repeat-1).
+       nearest leaf buffer. The core tree is built twice from the same placement: the first
+       pass's tree nets are routed alone and extracted (``flow/clock_route.tcl``, CLOCK_PASS=offsets),
+       and the second pass balances on the estimate plus each leaf driver's offset between the two
+       (record two-1). Mirroring runs in a session of its own (``flow/mirror.tcl``), so that the
+       stage repeats exactly (record repeat-1).
    * - ``make global_route``
      - The core tree's nets down to the mids are routed alone, global and detailed, and read back
        with their paths FIXED (``flow/clock_route.tcl``), so that the signal route leaves them as
@@ -329,11 +332,15 @@ ECO round 0
 
 ECO round 0's rerouting took setup from +0.043 ns to −10.722 ns in rc-7, rc-9 and rc-10, and round
 1 recovered it. The worst path ran through wire25053, a clkbuf_1 that round 0's design repair put
-on a net of 0.919 pF once routed. Round 0 repairs on extracted parasitics, where a net that repair
-makes has no estimate, so each repeater is sized for its pins alone (record eco-repeaters-1). The
-ECO rounds now bar buf_1 and the clock buffers, which made wire25053 a buf_2 in a replay of round 0
-on global-route parasitics. The cause itself stays, since OpenROAD gives no estimate beside
-extracted parasitics, and a full ECO stage has not run with the change.
+on a net of 0.919 pF once routed. Record eco-repeaters-1 put it down to nets that repair makes
+having no estimate on extracted parasitics, and the ECO rounds bar buf_1 and the clock buffers
+since then.
+
+The larger cause was found in rc-12: the ECO read its SPEF files with '/' as the divider, and the
+flat netlist's names hold '/', so that 60,930 drivers were left without parasitics and repair saw
+most nets as bare pins (record rc-12). A repeater on such a net is sized for its pins alone, as
+wire25053 was. Since commit 2a9774a the files are read with '|' as the divider, and every read
+fails if a driver with loads is left bare (``require_annotation`` in ``flow/settings.tcl``).
 
 Repeatability
 ~~~~~~~~~~~~~
@@ -343,8 +350,8 @@ and unchanged settings (one more instance mirrored at legalization), and global 
 109 overflows against 88. optimize_mirroring breaks ties in the order of the nets' addresses in
 memory, which in a long session depends on the thread count and even on the length of the scripts
 sourced (record repeat-1). The tree stage now mirrors in a session of its own, and gave the same
-database at 2, 3 and 4 threads. The placement stage also ends with optimize_mirroring in a long
-session and was not changed or tested.
+database at 2, 3 and 4 threads. The placement stage mirrors the same way (commit 001eca3), and gave
+the same database at 2 and 3 threads as tree-6's at 12.
 
 Known weaknesses
 ----------------

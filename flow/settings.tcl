@@ -308,9 +308,9 @@ proc read_timing {sdc} {
 }
 
 # The netlist is flat, and its names hold '/' (u_err0/net23583). write_spef declares '/' as the
-# divider, and read_spef then looks for an instance u_err0 and finds no net: in release 1.2's flow
-# 60,930 of the drivers were left without parasitics (ECO, timing and clock checks read such nets
-# as bare pins), and a 1.26 pF net that sign-off timed at -6.07 ns read +3.37 ns in rc-12's ECO.
+# divider, and read_spef then looks for an instance u_err0 and finds no net: on rc-12's last ECO
+# input 60,930 drivers were left without parasitics (the ECO, timing and clock checks read such
+# nets as bare pins), and a 1.26 pF net that sign-off timed at -6.07 ns read +3.37 ns there.
 # The files declare '|' instead, which no name holds, so that '/' is part of each flat name; the
 # session reads them with '|' as its own divider and goes back to '/' for the SDC's names.
 proc flat_divider {file} {

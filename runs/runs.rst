@@ -4,7 +4,9 @@ Runs
 One row per flow run that decided something. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95
 (hold) with scan flops, 5% OCV and 375 ps setup uncertainty; up to placement with placement
 parasitics and ideal clocks, after the trees with propagated clocks, after routing on OpenRCX
-parasitics. Each run has a record in this folder.
+parasitics. Each run has a record in this folder. Until commit 2a9774a the flow read its
+extracted parasitics without the nets whose names hold '/' (record rc-12), so the flow's own
+readings on routed databases before it are low; sign-off's are not affected.
 
 .. list-table::
    :header-rows: 1
@@ -709,3 +711,43 @@ parasitics. Each run has a record in this folder.
      - 0
      - not read
      - dr-1
+   * - rc-11
+     - c5647c8, clean clone, 7 threads; from global routing on at 2cc8981
+     - detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - stopped on DRT-1231 at c5647c8; at 2cc8981 stopped by hand in iteration 2 to free the machine for rc-12
+     - not read
+     - dr-1
+   * - rc-12
+     - 2cc8981, clean clone, 14 threads
+     - sign-off, stopped with the session before DRC; fails grid, electrical, slack and ir
+     - −6.072 (sign-off, ss)
+     - −426.8
+     - −0.610 (ss), −0.349 (ff)
+     - 0
+     - 0
+     - not read
+     - rc-12
+   * - two-1
+     - a46788a's two-pass tree from tree-6's placement, 6 threads
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - two-1
+   * - rc-13
+     - a46788a, clean clone, 14 threads
+     - first tree pass, stopped by hand once rc-12's causes were found
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - rc-12
