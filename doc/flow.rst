@@ -336,11 +336,12 @@ on a net of 0.919 pF once routed. Record eco-repeaters-1 put it down to nets tha
 having no estimate on extracted parasitics, and the ECO rounds bar buf_1 and the clock buffers
 since then.
 
-The larger cause was found in rc-12: the ECO read its SPEF files with '/' as the divider, and the
-flat netlist's names hold '/', so that 60,930 drivers were left without parasitics and repair saw
-most nets as bare pins (record rc-12). A repeater on such a net is sized for its pins alone, as
-wire25053 was. Since commit 2a9774a the files are read with '|' as the divider, and every read
-fails if a driver with loads is left bare (``require_annotation`` in ``flow/settings.tcl``).
+From commit cfb2fb1 to 2a9774a a second fault hid such nets from the ECO altogether. The clock
+route reads its fixed wires back from a DEF, and a database read from a DEF has no module
+instances, so that the flat names' '/' reads as a hierarchy divider and ``read_spef`` found no net
+for 60,930 drivers (record rc-12). Release 1.2's flow read no DEF, and its flow timing equalled
+sign-off's. Since commit 2a9774a the files are read with '|' as the divider, and every read fails
+if a driver with loads is left bare (``require_annotation`` in ``flow/settings.tcl``).
 
 Repeatability
 ~~~~~~~~~~~~~

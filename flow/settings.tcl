@@ -307,10 +307,11 @@ proc read_timing {sdc} {
     read_sdc $sdc
 }
 
-# The netlist is flat, and its names hold '/' (u_err0/net23583). write_spef declares '/' as the
-# divider, and read_spef then looks for an instance u_err0 and finds no net: on rc-12's last ECO
-# input 60,930 drivers were left without parasitics (the ECO, timing and clock checks read such
-# nets as bare pins), and a 1.26 pF net that sign-off timed at -6.07 ns read +3.37 ns there.
+# The netlist's names hold '/' (u_err0/net23583). A database read from a DEF (flow/clock_route.tcl)
+# has no module instances, write_spef declares '/' as the divider, and read_spef then looks for an
+# instance u_err0 and finds no net: on rc-12's last ECO input 60,930 drivers were left without
+# parasitics (the ECO, timing and clock checks read such nets as bare pins), and a 1.26 pF net that
+# sign-off timed at -6.07 ns read +3.37 ns there.
 # The files declare '|' instead, which no name holds, so that '/' is part of each flat name; the
 # session reads them with '|' as its own divider and goes back to '/' for the SDC's names.
 proc flat_divider {file} {
@@ -340,8 +341,9 @@ proc read_flat_spef {corner file} {
     puts "parasitics: $file read"
 }
 
-# Fails if a driver with loads has no parasitics once every corner is read. Tie cells' constant
-# nets carry no timing, and the history banks' unused second read port drives no load.
+# Fails if a routed net with loads has no parasitics once every corner is read. Tie cells' constant
+# nets carry no timing, the history banks' unused second read port drives no load, and a net with
+# no wire yet (the offsets pass routes only the tree's nets) has nothing to extract.
 proc require_annotation {} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -350,20 +352,28 @@ proc require_annotation {} {
         error "require_annotation: no count in report_parasitic_annotation: [string range $text 0 200]"
     }
     set missing {}
-    set skipped 0
+    set unrouted 0
     foreach line [split $text \n] {
         set line [string trim $line]
         if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} continue
-        if {[regexp {/(HI|LO)$} $line]} { incr skipped; continue }
-        set pin [get_pins -quiet $line]
-        if {$pin eq ""} { error "require_annotation: unparsed line '$line'" }
-        set net [get_nets -of_objects $pin]
-        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
-        if {[llength $loads]} { lappend missing $line } else { incr skipped }
+        if {[regexp {/(HI|LO)$} $line]} continue
+        if {[set pin [get_pins -quiet $line]] ne ""} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } elseif {[set bterm [[ord::get_db_block] findBTerm $line]] ne "NULL"} {
+            set net [$bterm getNet]
+        } else {
+            error "require_annotation: unparsed line '$line'"
+        }
+        if {$net eq "NULL"} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted; continue }
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+        if {$loads} { lappend missing $line }
     }
-    puts "parasitics: $count drivers without parasitics, [llength $missing] of them with loads"
+    puts "parasitics: $count drivers without parasitics, $unrouted of them on nets without wire, [llength $missing] on routed nets with loads"
     if {[llength $missing]} {
-        error "require_annotation: [llength $missing] drivers with loads have no parasitics: [lrange $missing 0 19]"
+        error "require_annotation: [llength $missing] drivers of routed nets with loads have no parasitics: [lrange $missing 0 19]"
     }
 }
 

@@ -61,7 +61,10 @@ and the clock tree checks on routed databases read those nets as bare pins. With
 set to '|', which no name holds, and the session's divider set to '|' while it reads them, the same
 path reads −6.072 ns, as sign-off's, and 271 drivers stay unannotated, all tie cells or drivers with
 no load (commit 2a9774a; ``require_annotation`` now fails a read that leaves a loaded driver bare).
-Release 1.2's flow read its files the same way; its ECO readings were not taken again.
+The fault came with the DEF that the clock route reads back (commit cfb2fb1): a database read
+from a DEF has no module instances (9_cts.odb has 30, 9_clocks.odb none), and the names' '/' then
+reads as a hierarchy divider. The offsets pass, which reads 9_cts_first.odb, found every net in
+run two-1, and release 1.2's flow read no DEF; its flow timing equalled sign-off's (rc-10).
 
 The 1.26 pF net. u_err0/net23583 joins two repeaters 428 um apart. Detailed routing gave it
 2,716 um of wire, and round 0's antenna rerouting 7,738 um, round a congested passage. The ECO did

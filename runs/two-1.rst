@@ -50,6 +50,11 @@ every register, so dr-1's and the first of two-1's routed figures are low.
      - 1.263, 0.213 ns
      - −0.010 to +0.382 ns, mean +0.199
      - +0.006 to +0.151 ns
+   * - dr-1, routed, every pin read
+     - 3.397, 0.676 ns
+     - 1.302, 0.247 ns
+     - −0.002 to +0.456 ns, mean +0.304
+     - +0.009 to +0.176 ns
    * - two-1, tree stage
      - 3.321, 0.500 ns
      - 1.273, 0.186 ns
@@ -69,8 +74,9 @@ every register, so dr-1's and the first of two-1's routed figures are low.
 The lane clocks read 1.766 ns and 0.156 ns at ss at most on the last reading (lane0); all meet
 3.0 and 0.5 ns.
 
-The two passes narrow the spread of the sink shift from 0.392 ns to 0.261 ns at ss, and meet the
-0.1 ns rule at ff. At ss the rule is still missed: the clock RC was fitted to readings that left
+Read with every pin, the two passes take the skew at ss from 0.676 ns (dr-1, one pass) to
+0.570 ns for 0.057 ns more insertion, narrow the sink shift from 0.458 ns to 0.261 ns at ss, and
+meet the 0.1 ns rule at ff. At ss the rule is still missed: the clock RC was fitted to readings that left
 the leaf wires out, so the tree stage now reads 0.110 ns early on the mean, and the worst sink
 (u_update/filter_rows[93]) moves by +0.204 ns. A fit on dr-1's routed database read again with
 every pin would set that mean back to zero; it was not done in this run.
