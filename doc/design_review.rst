@@ -232,7 +232,10 @@ with the tree's targets still missed (3.967 ns of insertion and 1.362 ns of skew
      - serious
      - One trial trunk routed and extracted, and the tree stage's clock RC fitted to it.
      - run trial-trunk-1: 0.266 ns per mm on met4 and 0.249 on met3 at ss, against the 0.397 that
-       the tree stage used; the fit reproduces the extracted stage delay within 0.5 ps
+       the tree stage used; the fit reproduces the extracted stage delay within 0.5 ps. A lone
+       trunk loads less than one among routed signals, so the tree stage now takes 0.170 and
+       0.150 fF/um on met3 and met4 at ss, and an offset by leaf driver from a first pass's routed
+       tree (records dr-1 and two-1)
    * - D3
      - With four local levels the reach of a gated register is 2.6 mm, and the front end does not
        fit in it.
@@ -246,11 +249,13 @@ with the tree's targets still missed (3.967 ns of insertion and 1.362 ns of skew
      - serious
      - At most 0.45 ns at the tree stage, early branches delayed up to the target, and no sink
        moving by more than 0.1 ns after routing.
-     - own clock tree check at the tree stage: 0.373 ns at ss and 0.160 ns at ff in run tree-6f.
-       Routed in detail (run dr-1) the skew is 0.584 ns at ss and 0.213 ns at ff, but sinks move
-       by −0.010 to +0.382 ns at ss, so the 0.1 ns rule is missed (open). The reading of 0.778 ns
-       on groute-4 counted the antenna repair's guide wires. ``flow/sink_shift.py`` reads the
-       shift and is seen to fail on ``tests/cases/sink_shift_moved.txt``
+     - own clock tree check at the tree stage: 0.500 ns at ss and 0.186 ns at ff in run rc-14
+       (two passes), over the 0.45 ns rule at ss (open; 0.373 ns in run tree-6f with one pass).
+       Routed in detail, before the ECO stage, the skew is 0.570 ns at ss and 0.210 ns at ff, and
+       sinks move by −0.057 to +0.204 ns at ss and −0.011 to +0.086 ns at ff from the tree stage,
+       so the 0.1 ns rule is met at ff and missed at ss (open, pending row sink_shift; one pass
+       gave −0.002 to +0.456 ns, record two-1). ``flow/sink_shift.py`` reads the shift and is seen
+       to fail on ``tests/cases/sink_shift_moved.txt``
    * - D5
      - Every column gap carries data, so trunks left to the global router detour round the gaps'
        mouths.
@@ -259,4 +264,6 @@ with the tree's targets still missed (3.967 ns of insertion and 1.362 ns of skew
        trunks to channel A and the north band run up the c2 to c3 gap.
      - ``flow/trunk_check.py``: 13 of 44 trunk nets over 10% (worst +177%) on release 1.2's flow
        (run base-1), none in runs tree-6d, groute-3 and groute-4 (worst +8.4%), and none after
-       detailed routing in run dr-1 (worst +7.2%)
+       detailed routing in run dr-1 (worst +7.2%). On rc-14's tree, one of 95 nets: core_port_5_net,
+       a clock port buffer's 79 um net to its trunk inverters, with 91 um of wire (+14.5%; open,
+       pending row trunk_length); the trunks themselves are within +5.3%
