@@ -276,15 +276,14 @@ skew at ss, against 3.5 ns and 0.7 ns (pending row clock_tree_targets). Run rc-7
 1.318 ns, and release 1.1 gave 4.570 ns and 1.871 ns. The sign-off's clocks check (port registers,
 clock-pin slew) passes.
 
-The flow now builds the plan's second revision of the tree (record tree-6). At the tree stage it
-reads 2.957 ns of insertion and 0.373 ns of skew at ss (run tree-6f), against 3.946 ns and 0.921 ns
-for release 1.2's flow on the same placement, and its trunks are routed within 10% of their
-Manhattan length, where release 1.2's guides ran up to 177% over it. Once the tree's nets are
-routed and extracted, though, it reads 3.536 ns and 0.778 ns at ss before the leaf nets are
-routed, with sinks up to 0.687 ns later than the tree stage planned (run groute-4). The tree
-stage's estimate of the routed clock nets is too low, and its cause is the next work. The new flow
-has not been through detailed routing, the ECO stage or the sign-off, so release 1.2 stays the
-signed-off release.
+The flow now builds the plan's second revision of the tree (record tree-6), in two passes (record
+two-1). On run rc-14 the tree stage reads 3.321 ns of insertion and 0.500 ns of skew at ss, against
+3.946 ns and 0.921 ns for release 1.2's flow on the same placement; once routed in detail, before
+the ECO stage, it reads 3.454 ns and 0.570 ns at ss and 1.328 ns and 0.210 ns at ff, within the
+targets. Sinks move by up to +0.204 ns at ss from the tree stage (pending row sink_shift), and one
+port buffer's net is 14.5% over its Manhattan length (pending row trunk_length). rc-14 did not
+reach the sign-off (record rc-14), so release 1.2 stays the signed-off release and the pending row
+clock_tree_targets keeps its figure.
 
 Routing check of the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,9 @@ two-1), routes and fixes the tree's nets ahead of global routing, drops the ante
 wires after global routing (record dr-1), mirrors the placement in its own session (record
 repeat-1), and reads its extracted parasitics with every net found (record rc-12).
 
-{{VERDICT}}
+The run had not reached the sign-off when the session's landing time came: at 07:40 it was in
+ECO round 3 of 6, and the session's end stops it. It is not a release, and release 1.2 stays the
+signed-off release. Its figures up to round 3's input are below.
 
 Stages
 ------
@@ -46,7 +48,6 @@ routed tree read the same before the ECO stage.
    * - Sinks, routed against the tree stage
      - not read
      - ss −0.057 to +0.204 ns (misses 0.1 ns), ff −0.011 to +0.086 ns
-{{STAGES}}
 
 ECO stage
 ---------
@@ -55,21 +56,66 @@ With every net's parasitics read, round 0 saw 1,550 slew and 147 capacitance mis
 of setup at ss on its input, where rc-12's round 0 saw 650, 110 and +0.102 ns, and its repair took
 setup to +0.098 ns before rerouting.
 
-{{ECO}}
+Rerouting then undid most of it, as in every release candidate since rc-7: each round's input
+(the previous round's routed database, extracted) read
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round's input
+     - Setup at ss (ns), TNS (ns)
+     - Hold at ff (ns)
+     - Slew, capacitance misses
+     - Antenna nets
+   * - 0 (detailed routing)
+     - −2.496, −37.1
+     - +0.028
+     - 1,550, 147
+     - 974
+   * - 1
+     - −6.269, −347.9
+     - −0.066
+     - 1,395, 71
+     - 300
+   * - 2
+     - −3.846, −64.3
+     - −0.045
+     - 724, 12
+     - 154
+   * - 3
+     - −3.802, −71.8
+     - −0.044
+     - 63, 4
+     - 21
+
+Round 1's repair reached −5.526 ns at ss on its input's parasitics ("Unable to repair all setup
+violations"), with 894 slew misses left. Round 0 ran twice: its first routing stopped on a pin
+without access (DRT-1231) at u_lane0_fifo/word_q[12], and the round freed that cell and ran again
+(1,032 s and 2,815 s). Rounds 0 to 2 took 2 h 11 min with their extractions.
+
+In rc-12, whose ECO read most nets without parasitics, the rounds' inputs read +0.102, −3.971,
++0.023 and −0.596 ns, and the sign-off then found −6.072 ns. With every net read the ECO now sees
+the misses that the sign-off would see, and the six rounds as they stand do not clear them in
+three rounds. Why round 0's rerouting takes setup from +0.098 ns to −6.269 ns is the next work:
+the paths of round 1's input were not read in this session.
 
 Sign-off
 --------
 
-{{SIGNOFF}}
+Not reached.
 
 Own checks
 ----------
 
-{{OWN}}
+Not reached. The own checks read on the stage databases are in the table above: the tree stage
+check, the trunk check on the global-route database (which misses, pending row trunk_length), and
+the routed tree and sink shift on the detailed-route database (which misses at ss, pending row
+sink_shift). They were run from the clone's scripts on the run's databases, with their outputs
+kept outside the run's build folder.
 
 Excerpts
 --------
 
-``runs/rc-14/`` holds the worst setup and hold paths from the sign-off's reports, the own clock
-tree check on the final database, global routing's congestion report and the layout picture
-(``make route-picture``), each written from this run's build by a short script.
+``runs/rc-14/`` holds global routing's congestion report, the trunk check on the global-route
+database and the tree and sink-shift readings before and after routing, each cut from this run's
+logs. The run made no final database, so there is no layout picture or sign-off path.

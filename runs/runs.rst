@@ -751,3 +751,13 @@ readings on routed databases before it are low; sign-off's are not affected.
      - not run
      - not read
      - rc-12
+   * - rc-14
+     - 1fde188 (clone started at 2a9774a), clean clone, 14 threads
+     - ECO round 3, stopped with the session
+     - −3.802 (round 3's input, ss)
+     - −71.8
+     - −0.044 (ff)
+     - 0
+     - 0
+     - not read
+     - rc-14

@@ -58,34 +58,42 @@ estimates, so the setup and hold margins do not cover that view's error.
 | Outline | 3,149.16 x 2,102.56 um | held (floorplan check) | the same | |
 | Final utilization | reported | 47.57% (70,080 cells, 766,087 um², and the SRAMs) | 47.38% (69,270 cells, 753,813 um²) | 47.39% (rc-3) |
 | Power and IR drop | drop ≤ 3% | 173.1 mW (estimate), 0.56% | 173.2 mW (estimate), 0.56% | 174.0 mW, 0.57% (rc-3) |
-| CI time | 20 minutes | 13 min 59 s (clean clone of cfb2fb1, beside a global-route run); 12 min 23 s for 20a8afe | 9 min 21 s (clean clone of cac9238, quiet machine) | 9 min 24 s (a6b41b1, quiet machine) |
+| CI time | 20 minutes | 14 min 3 s (clean clone of 855b0fa, beside rc-14's ECO stage); 11 min 57 s for 2a9774a | 9 min 21 s (clean clone of cac9238, quiet machine) | 9 min 24 s (a6b41b1, quiet machine) |
 
 ## Open items
 
-Release 1.2's sign-off left no check open. `signoff/pending` keeps two rows, each with its figure
-and run, and both are the project's own.
+Release 1.2's sign-off left no check open. `signoff/pending` keeps four rows, each with its figure
+and run, and all are the project's own.
 
-- The core clock tree misses its targets at ss with 3.967 ns of insertion and 1.362 ns of skew
-  against 3.5 and 0.7 ns, because the trunks are routed round the SRAMs (row clock_tree_targets).
-  The lane clocks meet theirs, and the sign-off's clocks check passes.
-- The flow on main now builds the second revision of the core tree, with the tree's nets routed
-  and fixed ahead of the signal nets, and global routing ends with no overflow (record tree-6).
-  The tree reads 2.957 ns and 0.373 ns at ss at the tree stage (run tree-6f), but 3.536 ns and
-  0.778 ns once its nets are routed and extracted (run groute-4), so the tree stage's estimate is
-  still too low. The new flow has not been through detailed routing, the ECO stage or the
-  sign-off, so release 1.2 (f9bb347) stays the signed-off commit.
+- On release 1.2 the core clock tree misses its targets at ss with 3.967 ns of insertion and
+  1.362 ns of skew against 3.5 and 0.7 ns, because its trunks are routed round the SRAMs (row
+  clock_tree_targets). The lane clocks meet theirs, and the sign-off's clocks check passes.
+- The flow on main builds the second revision of the core tree in two passes, with the tree's nets
+  routed and fixed ahead of the signal nets, and global routing ends with no overflow. On run
+  rc-14's routed database, before the ECO stage, the tree reads 3.454 ns and 0.570 ns at ss and
+  1.328 ns and 0.210 ns at ff, within the targets (records two-1 and rc-14). Run rc-14, a release candidate at commit
+  1fde188, had reached ECO round 3 of 6 at the session's end, with setup at −3.802 ns at ss on
+  that round's input: now that the ECO reads every net's parasitics, round 0's rerouting takes
+  setup from +0.098 ns to −6.269 ns, and the rounds had not cleared it. No sign-off was reached,
+  so release 1.2 (f9bb347) stays the signed-off commit.
+- Once routed, core sinks move by up to +0.204 ns at ss from their tree-stage arrival, against
+  0.1 ns (row sink_shift; ff meets it), and the tree stage's skew is 0.500 ns at ss against the
+  0.45 ns that the plan allows there. The tree stage's clock RC was fitted to readings that left
+  the leaf pins out (record two-1).
+- One port buffer's 79 um net to its trunk inverters has 14.5% more wire than its Manhattan
+  length, against 10% (row trunk_length); the trunks are within 5.3%.
+- Until commit 2a9774a the flow read the parasitics of a database that had passed through the
+  clock route's DEF without the nets whose names hold '/', and left the supply rules behind, so
+  that run rc-12 failed sign-off on its grid, slew, capacitance and timing (record rc-12). Both
+  are fixed, and each read of parasitics now fails if a routed net with loads is left bare.
 - The sign-off's routing check does not see shorts with an SRAM's obstruction. This is a fault of
   the `signoff` command, listed as the 'tool:' row routing_macro_shorts. It read none of release
-  1.0's 6 shorts (runs rc-3 and routing-retry-1 to routing-retry-4), so the flow stops on any violation in
-  the router's own report instead (`make test-route-check`).
-- Margins are thin for setup (+0.018 ns), hold (+0.027 ns), slew (0.2 ps) and the capacitance at
-  an SRAM output (about 1 fF, run eco-capmargin-1).
-- 192 nets cross SRAM row R2 after global placement (rc-7). Release 1.2's global routing ended
-  with 104 overflows, which detailed routing cleared.
-- ECO round 0's rerouting took setup to −10.722 ns (rc-7, rc-9, rc-10) through a size-1 repeater.
-  The rounds now bar size-1 buffers (record eco-repeaters-1), not yet tried in a full run.
-- The clock tree stage now repeats exactly (record repeat-1). The placement stage ends with the
-  same mirroring step, which was not changed.
+  1.0's 6 shorts (runs rc-3 and routing-retry-1 to routing-retry-4), so the flow stops on any
+  violation in the router's own report instead (`make test-route-check`). signoff is still 1.6d,
+  and release 1.0's database is gone, so the row was not tried again.
+- Release 1.2's margins are thin for setup (+0.018 ns), hold (+0.027 ns), slew (0.2 ps) and the
+  capacitance at an SRAM output (about 1 fF, run eco-capmargin-1).
+- The clock tree and placement stages repeat exactly at a fixed thread count (record repeat-1).
 
 Each item in detail, the known weaknesses and the flow's stages, ECO rounds, CI and RTL freeze are
 described in [doc/flow.rst](doc/flow.rst).
