@@ -340,7 +340,12 @@ route reads its fixed wires back from a DEF, and a database read from a DEF has 
 instances, so that the flat names' '/' reads as a hierarchy divider and ``read_spef`` found no net
 for 60,930 drivers (record rc-12). Release 1.2's flow read no DEF, and its flow timing equalled
 sign-off's. Since commit 2a9774a the files are read with '|' as the divider, and every read fails
-if a driver with loads is left bare (``require_annotation`` in ``flow/settings.tcl``).
+if a routed net with loads is left bare (``require_annotation`` in ``flow/settings.tcl``).
+
+With every net read, round 0 of run rc-14 repaired setup to +0.098 ns at ss, and its rerouting
+then left −6.269 ns on round 1's input. The worst path runs through net21908, whose pins lie
+471 um apart: detailed routing gave it 2,283 um of wire, and round 0's antenna diode and reroute
+7,571 um (record rc-14). rc-12's worst net grew the same way.
 
 Repeatability
 ~~~~~~~~~~~~~

@@ -96,8 +96,31 @@ without access (DRT-1231) at u_lane0_fifo/word_q[12], and the round freed that c
 In rc-12, whose ECO read most nets without parasitics, the rounds' inputs read +0.102, −3.971,
 +0.023 and −0.596 ns, and the sign-off then found −6.072 ns. With every net read the ECO now sees
 the misses that the sign-off would see, and the six rounds as they stand do not clear them in
-three rounds. Why round 0's rerouting takes setup from +0.098 ns to −6.269 ns is the next work:
-the paths of round 1's input were not read in this session.
+three rounds. Round 1's input was read again for this record (``report_checks`` at ss on 12_eco_1.odb with
+its extracted SPEF). Its worst path, −6.269 ns from u_hist_even/p0_rdata[25] to
+u_regport/rdata_hold_q[25], spends 11.008 ns on net21908, which place21908 (buf_16) drives at
+1.327 pF, and 3.339 ns on u_regport/net15872 (0.695 pF). Both nets grew at each routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins' half perimeter
+     - Wire after detailed routing
+     - Wire after round 0
+   * - net21908
+     - 471 um (2 pins)
+     - 2,283 um
+     - 7,571 um (3 pins: a diode added)
+   * - u_regport/net15872
+     - 609 um
+     - 2,117 um
+     - 3,456 um
+
+rc-12's −6.072 ns net, u_err0/net23583, grew the same way (428 um apart, 2,716 um, then 7,738 um
+with a diode). Detailed routing already takes such nets 4 to 5 times round, and round 0's antenna
+pass, which adds a diode and routes the net again, takes them further. That is the next work; the
+congestion along those nets was not read in this session.
 
 Sign-off
 --------
