@@ -119,8 +119,13 @@ u_regport/rdata_hold_q[25], spends 11.008 ns on net21908, which place21908 (buf_
 
 rc-12's −6.072 ns net, u_err0/net23583, grew the same way (428 um apart, 2,716 um, then 7,738 um
 with a diode). Detailed routing already takes such nets 4 to 5 times round, and round 0's antenna
-pass, which adds a diode and routes the net again, takes them further. That is the next work; the
-congestion along those nets was not read in this session.
+pass, which adds a diode and routes the net again, takes them further. Both cross an SRAM: net21908
+runs from place21908 at (1405, 743) um, south of u_err0's macro (948 to 1631 um across, 783 to
+1200 um up), to the table-read mux4 _422_ at (1403, 1212) um north of it, and u_regport/net15872
+from (1671, 1423) to (1695, 2008) um, up the 60 um gap between u_err1 and u_base_even. This is
+the routing across SRAM row R2 that the flow notes list, now with the ECO seeing its cost. The
+congestion along those nets was not read in this session; keeping such pairs on one side of the
+row, or their route in a kept corridor, is the next work.
 
 Sign-off
 --------
