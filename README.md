@@ -75,8 +75,9 @@ and run, and all are the project's own.
   1fde188, had reached ECO round 3 of 6 at the session's end, with setup at −3.802 ns at ss on
   that round's input: now that the ECO reads every net's parasitics, round 0's rerouting takes
   setup from +0.098 ns to −6.269 ns, and the rounds had not cleared it. The worst path runs through
-  net21908, 471 um between its pins, which detailed routing gave 2,283 um of wire and round 0's
-  antenna diode and reroute 7,571 um (record rc-14). No sign-off was reached,
+  net21908, whose pins lie 471 um apart on either side of SRAM u_err0: detailed routing gave it
+  2,283 um of wire, and round 0's antenna diode and reroute 7,571 um (record rc-14). Such nets
+  across the SRAM rows (192 after global placement in rc-7) are the next work. No sign-off was reached,
   so release 1.2 (f9bb347) stays the signed-off commit.
 - Once routed, core sinks move by up to +0.204 ns at ss from their tree-stage arrival, against
   0.1 ns (row sink_shift; ff meets it), and the tree stage's skew is 0.500 ns at ss against the
