@@ -52,6 +52,11 @@ routed tree read the same before the ECO stage.
 ECO stage
 ---------
 
+Both fixes of commit 2a9774a held: 9_clocks.odb, read from the clock route's DEF, has its 6 supply
+rules, and round 2's output (12_eco_3.odb, with the ECO's buffers) 0 of 391,064 supply pins on no
+net, against 9,328 on rc-12's last ECO output; every parasitics read in the ECO left 0 drivers of a
+routed net with loads bare (271 to 289 bare drivers, tie cells and unloaded outputs).
+
 With every net's parasitics read, round 0 saw 1,550 slew and 147 capacitance misses and −2.496 ns
 of setup at ss on its input, where rc-12's round 0 saw 650, 110 and +0.102 ns, and its repair took
 setup to +0.098 ns before rerouting.
