@@ -12,9 +12,9 @@ two-1), routes and fixes the tree's nets ahead of global routing, drops the ante
 wires after global routing (record dr-1), mirrors the placement in its own session (record
 repeat-1), and reads its extracted parasitics with every net found (record rc-12).
 
-The run had not reached the sign-off when the session's landing time came: at 07:40 it was in
-ECO round 3 of 6, and the session's end stops it. It is not a release, and release 1.2 stays the
-signed-off release. Its figures up to round 3's input are below.
+The run had not reached the sign-off when the session's landing time came: at 08:00 it was in
+ECO round 4 of 6, and the session's end stops it. It is not a release, and release 1.2 stays the
+signed-off release. Its figures up to round 4's input are below.
 
 Stages
 ------
@@ -92,6 +92,11 @@ Rerouting then undid most of it, as in every release candidate since rc-7: each 
      - −0.044
      - 63, 4
      - 21
+   * - 4
+     - +0.138, 0.0
+     - +0.026
+     - 30, 3
+     - 26
 
 Round 1's repair reached −5.526 ns at ss on its input's parasitics ("Unable to repair all setup
 violations"), with 894 slew misses left. Round 0 ran twice: its first routing stopped on a pin
@@ -100,8 +105,9 @@ without access (DRT-1231) at u_lane0_fifo/word_q[12], and the round freed that c
 
 In rc-12, whose ECO read most nets without parasitics, the rounds' inputs read +0.102, −3.971,
 +0.023 and −0.596 ns, and the sign-off then found −6.072 ns. With every net read the ECO now sees
-the misses that the sign-off would see, and the six rounds as they stand do not clear them in
-three rounds. Round 1's input was read again for this record (``report_checks`` at ss on 12_eco_1.odb with
+the misses that the sign-off would see. Rounds 1 to 3 brought setup back to +0.138 ns at ss on
+round 4's input, with 30 slew and 3 capacitance misses left for rounds 4 and 5; whether the
+sign-off agrees was not read. Round 1's input was read again for this record (``report_checks`` at ss on 12_eco_1.odb with
 its extracted SPEF). Its worst path, −6.269 ns from u_hist_even/p0_rdata[25] to
 u_regport/rdata_hold_q[25], spends 11.008 ns on net21908, which place21908 (buf_16) drives at
 1.327 pF, and 3.339 ns on u_regport/net15872 (0.695 pF). Both nets grew at each routing:

@@ -753,10 +753,10 @@ readings on routed databases before it are low; sign-off's are not affected.
      - rc-12
    * - rc-14
      - 1fde188 (clone started at 2a9774a), clean clone, 14 threads
-     - ECO round 3, stopped with the session
-     - −3.802 (round 3's input, ss)
-     - −71.8
-     - −0.044 (ff)
+     - ECO round 4, stopped with the session
+     - +0.138 (round 4's input, ss)
+     - 0.0
+     - +0.026 (ff)
      - 0
      - 0
      - not read

@@ -72,9 +72,10 @@ and run, and all are the project's own.
   routed and fixed ahead of the signal nets, and global routing ends with no overflow. On run
   rc-14's routed database, before the ECO stage, the tree reads 3.454 ns and 0.570 ns at ss and
   1.328 ns and 0.210 ns at ff, within the targets (records two-1 and rc-14). Run rc-14, a release candidate at commit
-  1fde188, had reached ECO round 3 of 6 at the session's end, with setup at −3.802 ns at ss on
-  that round's input: now that the ECO reads every net's parasitics, round 0's rerouting takes
-  setup from +0.098 ns to −6.269 ns, and the rounds had not cleared it. The worst path runs through
+  1fde188, had reached ECO round 4 of 6 at the session's end, with setup at +0.138 ns at ss and
+  hold at +0.026 ns at ff on that round's input and 30 slew misses left. Now that the ECO reads
+  every net's parasitics, round 0's rerouting takes setup from +0.098 ns to −6.269 ns, and three
+  rounds win it back. The worst path runs through
   net21908, whose pins lie 471 um apart on either side of SRAM u_err0: detailed routing gave it
   2,283 um of wire, and round 0's antenna diode and reroute 7,571 um (record rc-14). Such nets
   across the SRAM rows (192 after global placement in rc-7) are the next work. No sign-off was reached,
