@@ -170,7 +170,13 @@ Lane words
 Each lane word is registered at the pin on its lane clock. A word with bit 15 set is written into
 the lane's elastic buffer, and a word without it is dropped (test=deskew). The ADC stamps the marker
 on the first sample of each sweep on all four lanes. The unwrap waits 192 core cycles from a sweep's
-first drive word for the aligned marker, and aborts the sweep when none comes (RTL). The bench
+first drive word for the aligned marker to reach it, and aborts the sweep when none comes (RTL).
+The marker reaches the unwrap 42 or 43 core cycles after it reaches the pin of the first lane to
+carry it. That is 14 or 15 cycles to the aligned word leaving deskew (the pin register, the buffer
+write, the pointer synchronizer and the 10-cycle window) and 28 through the demodulator and the
+CORDIC. Phase wander of the lane clocks since alignment can add up to 3 cycles. A marker must
+therefore reach the lane pins within 147 core cycles of the sweep's first drive word, and this
+bounds the plant delay, and with it a useful ADVANCE, to about 147 · 1024 / L points. The bench
 places markers up to 128 cycles after the first drive word (test=sched, test=workload). During a
 sweep the lanes must deliver one valid word a cycle on average, or the learning update falls behind
 its schedule and sets UPDATE_LATE (test=resets).
@@ -216,13 +222,20 @@ shows its event one cycle after the event.
      - a collection runs, or its last error word is still in the unwrap pipeline
    * - 5
      - UPDATE_WRITING
-     - a correction write happens in this cycle
+     - in the cycle after each correction write, so for 1,024 cycles that end one cycle after the
+       sweep's last drive word
    * - 6
      - ERROR
      - any bit of FLAGS is set
    * - 7
      - PASS_DONE
-     - one cycle, when a pass makes its last correction write or ends early
+     - one cycle, when a pass ends. For a pass that makes all 1,024 correction writes it is high
+       with UPDATE_WRITING for the last one. For a pass that ends early (PASS_ENDED_EARLY) or late
+       (UPDATE_LATE) it is high in the cycle in which UPDATE_WRITING would show the write of the
+       first step that the pass does not make, one cycle after its last write. A pass that ends
+       early before it issues a step pulses 2 cycles after the update finds the end, or, when the
+       next sweep has already scheduled the pass, in the cycle in which UPDATE_WRITING would show
+       the write of step 0
 
 Register port
 -------------
@@ -241,7 +254,9 @@ protocol).
 The request crosses to core_clk and the acknowledge back through two-flop synchronizers. At 50 MHz
 and 80 MHz, cfg_ack rises 4 or 5 cfg_clk edges after the edge that took a register access, 5 or 6
 for a table write and 6 or 7 for a table read, and one edge more for each synchronizer that resolves
-late (RTL). The port has no time-out, so an access waits for as long as core_clk is stopped.
+late (RTL). A TABLE_DATA access that is refused because the engine runs is acknowledged as a
+register access is, 4 or 5 edges after the taking edge. The port has no time-out, so an access waits
+for as long as core_clk is stopped.
 
 Register map
 ~~~~~~~~~~~~
@@ -574,7 +589,8 @@ Engine control and triggers
      - refused, TRIG_REFUSED (the window was loaded 8 core cycles after RUNNING in the bench)
      - test=regport
    * - Trigger during a sweep, or within L cycles of the last accepted trigger
-     - refused, TRIG_REFUSED, the sweep goes on. The L cycles count across a stop and start too.
+     - refused, TRIG_REFUSED, the sweep goes on. The L cycles count across a stop and start too,
+       and L is that of the last accepted sweep, even when LENGTH has been written since.
      - test=regport for the sweep, RTL across a stop
    * - Trigger whose edge meets a stop
      - An edge detected in or before the cycle in which the core serves the stop is accepted as
@@ -584,7 +600,8 @@ Engine control and triggers
      - test=regport (trigger moved across the stop cycle by cycle)
    * - Stop during a sweep
      - dac_valid falls at the same edge as the RUNNING pin and dac_data returns to D[0]. The running
-       collection is aborted (SWEEP_ABORTED), every pending pass is cancelled and PASS_DONE does not
+       collection, or one armed and still waiting for its marker, is aborted (SWEEP_ABORTED, and the
+       bank's record shows ended and aborted), every pending pass is cancelled and PASS_DONE does not
        pulse.
      - test=regport, test=sched case=sched_1024_a127 +restart=stop
    * - Core reset during a sweep

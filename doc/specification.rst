@@ -73,12 +73,12 @@ Samples flow west to east.
      - ``sle_sync`` and ``sle_reset_sync``
      - any
 
-Configuration that a sweep uses is copied into shadow registers when the unit starts on that
-sweep, so software can write new values while the engine runs and they take effect at the next
-copy. The demodulator and unwrap copy at the aligned marker that starts a collection, the
-synthesizer at an accepted trigger, and the update when a pass issues its first step. The sweep
-length L and the advance a change the schedule itself, so they are accepted only while the engine
-is stopped.
+Configuration that a sweep uses is copied into shadow registers when the unit starts on that sweep,
+so software can write new values while the engine runs and they take effect at the next copy. The
+demodulator copies at every aligned marker, the unwrap at the aligned marker that starts a
+collection, the synthesizer at an accepted trigger, and the update when a pass issues its first
+step. The sweep length L and the advance a change the schedule itself, so they are accepted only
+while the engine is stopped.
 
 Number formats
 --------------
@@ -267,7 +267,9 @@ L−1, or earlier when it is aborted. It is aborted when alignment is lost, when
 when a marker arrives while it runs and the next sweep is already armed. In the last case the new
 marker starts the next collection. A marker that arrives while a collection runs and no sweep is
 armed is treated as an ordinary sample. Markers outside any collection are ignored. An aborted
-collection keeps the points that it stored and sets the sticky flag SWEEP_ABORTED.
+collection keeps the points that it stored and sets the sticky flag SWEEP_ABORTED. A stop also
+aborts a collection that is armed and still waits for its marker. It sets SWEEP_ABORTED, and its
+bank's record shows it ended and aborted with no points stored.
 
 Unwrap
 ~~~~~~
@@ -354,8 +356,9 @@ A step issues only while fewer than 32 issued steps are waiting for their correc
 passes. Issue therefore runs up to 32 steps ahead of the writes, which lets the pipeline fill before
 sweep k+1 starts when triggers come back to back. A stop, a core reset or a table write cancels every
 pending pass. Steps already issued keep the history that they wrote, and their correction writes are
-dropped, so a pass that is cancelled before its sweep has written the history of its first 32 steps. The status pin ``status[5]`` (UPDATE_WRITING) is high in every
-cycle with a correction write.
+dropped, so a pass that is cancelled before its sweep has written the history of its first 32
+steps. The status pin ``status[5]`` (UPDATE_WRITING) is high in the cycle after each correction
+write.
 
 Recommended settings
 ~~~~~~~~~~~~~~~~~~~~
@@ -388,9 +391,10 @@ Sweep start
 ~~~~~~~~~~~
 
 A trigger is a rising edge of sweep_trig, sampled on core_clk. It is accepted when the engine runs,
-the start window is loaded, and at least L cycles have passed since the last accepted trigger.
-Otherwise it is refused and sets TRIG_REFUSED. The path from the trigger to the first drive word is
-8 cycles, one less than the budget of 9.
+the start window is loaded, and at least L cycles have passed since the last accepted trigger. That
+L is the length of the last accepted sweep, even when LENGTH has been written since, while the
+engine was stopped. Otherwise the trigger is refused and sets TRIG_REFUSED. The path from the
+trigger to the first drive word is 8 cycles, one less than the budget of 9.
 
 .. list-table:: Trigger to first drive word
    :header-rows: 1
@@ -440,8 +444,8 @@ points, P to P+2. The synthesizer keeps those drive values in a window and reads
 points from port 1 of all four base and correction banks (word w holds points 2w and 2w+1) before
 they are needed. D[1024] is taken from the window and never read.
 
-The start window holds D[0] to D[2] for the next sweep. It is loaded at start, and again in every
-sweep at drive cycle L − 1016, after the update has written points 0 to 2. A trigger is refused
+The start window holds D[0] to D[5] for the next sweep. It is loaded at start, and again in every
+sweep at drive cycle L − 1016, after the update has written points 0 to 5. A trigger is refused
 until the load after a start has finished.
 
 Registers and table access
