@@ -261,22 +261,31 @@ $(BUILD)/9_cts.odb: $(BUILD)/8_place.odb $(BUILD)/9_clock_offsets.txt flow/cts.t
 	$(call run_stage,9_cts,env CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt $(RUN_OPENROAD) flow/cts.tcl)
 
 # Insertion delay and skew of every clock at both corners, in each mode
-check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl $(SDC)
-	$(call run_stage,check_clock_tree_func,env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt \
+check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl flow/clock_pessimism.tcl $(SDC)
+	-$(call run_stage,check_clock_tree_func,env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt \
 		SINK_ARRIVALS=$(BUILD)/sinks_tree_func.txt $(RUN_OPENROAD) flow/clock_tree_check.tcl)
 	@grep -E "^(ok|FAIL|note)" $(BUILD)/check_clock_tree_func.log
-	$(call run_stage,check_clock_tree_shift,env MODE=shift CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt \
+	-$(call run_stage,check_clock_tree_shift,env MODE=shift CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_OFFSETS=$(BUILD)/9_clock_offsets.txt \
 		$(RUN_OPENROAD) flow/clock_tree_check.tcl)
 	@grep -E "^(ok|FAIL|note)" $(BUILD)/check_clock_tree_shift.log
+	@grep -q "clock tree check, func: passed" $(BUILD)/check_clock_tree_func.log \
+		&& grep -q "clock tree check, shift: passed" $(BUILD)/check_clock_tree_shift.log
 
-# The clock tree check must reject the built trees with its limits cut to a tenth
-test-check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl
+# The clock tree check must reject the built trees with its limits cut to a tenth, and with a skew
+# limit between the late-only skew and the skew from early and late latencies
+test-check-clock-tree: $(BUILD)/9_cts.odb flow/clock_tree_check.tcl flow/clock_pessimism.tcl flow/limit_between.py
 	@if env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_LIMIT_SCALE=0.1 \
 		$(RUN_OPENROAD) flow/clock_tree_check.tcl > $(BUILD)/test_check_clock_tree.log 2>&1; then \
 		echo "clock_tree_check passed limits cut to a tenth"; exit 1; fi
 	@grep -q "^FAIL core_clk .*insertion at" $(BUILD)/test_check_clock_tree.log \
 		|| { tail -20 $(BUILD)/test_check_clock_tree.log; echo "clock_tree_check failed for another reason"; exit 1; }
 	@echo "clock_tree_check rejects the tightened limits"
+	@picked=$$($(PYTHON) flow/limit_between.py pick $(BUILD)/test_check_clock_tree.log skew) || exit 1; \
+	name=$$(echo "$$picked" | cut -f1); limit=$$(echo "$$picked" | cut -f2); \
+	if env MODE=func CHECK_DESIGN=$(BUILD)/9_cts.odb CLOCK_SKEW_LIMIT=$$limit \
+		$(RUN_OPENROAD) flow/clock_tree_check.tcl > $(BUILD)/test_check_clock_skew.log 2>&1; then \
+		echo "clock_tree_check passed a skew limit of $$limit ns"; exit 1; fi; \
+	$(PYTHON) flow/limit_between.py verify $(BUILD)/test_check_clock_skew.log skew "$$name" $$limit
 
 # Global routing after the clock trees
 .PHONY: global_route
@@ -409,7 +418,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py $(SRAM_LEF)
 # final utilization, the scan shift simulation of the final netlist, and each check's failing case
 .PHONY: final-checks check-final-clock-tree check-gray-bus test-check-gray-bus final-utilization scan-sim-final signoff
 
-check-final-clock-tree: $(BUILD)/final.odb flow/clock_tree_check.tcl $(SDC)
+check-final-clock-tree: $(BUILD)/final.odb flow/clock_tree_check.tcl flow/clock_pessimism.tcl $(SDC)
 	-$(call run_stage,final_clock_tree_func,env MODE=func CHECK_DESIGN=$(BUILD)/final.odb SINK_ARRIVALS=$(BUILD)/sinks_final_func.txt $(RUN_OPENROAD) flow/clock_tree_check.tcl)
 	@grep -E "^(ok|FAIL|note)" $(BUILD)/final_clock_tree_func.log
 	-$(call run_stage,final_clock_tree_shift,env MODE=shift CHECK_DESIGN=$(BUILD)/final.odb $(RUN_OPENROAD) flow/clock_tree_check.tcl)
@@ -417,18 +426,25 @@ check-final-clock-tree: $(BUILD)/final.odb flow/clock_tree_check.tcl $(SDC)
 	@grep -q "clock tree check, func: passed" $(BUILD)/final_clock_tree_func.log \
 		&& grep -q "clock tree check, shift: passed" $(BUILD)/final_clock_tree_shift.log
 
-check-gray-bus: $(BUILD)/final.odb flow/gray_bus_check.tcl $(SDC)
+check-gray-bus: $(BUILD)/final.odb flow/gray_bus_check.tcl flow/clock_pessimism.tcl $(SDC)
 	$(call run_stage,gray_bus,env CHECK_DESIGN=$(BUILD)/final.odb $(RUN_OPENROAD) flow/gray_bus_check.tcl)
 	@grep -E "^(ok|FAIL)|^parasitics" $(BUILD)/gray_bus.log
 
-# The Gray bus check must reject the final layout with its limits cut to a hundredth
-test-check-gray-bus: $(BUILD)/final.odb flow/gray_bus_check.tcl
+# The Gray bus check must reject the final layout with its limits cut to a hundredth, and with a
+# spread limit between the late-only spread and the spread from early and late arrivals
+test-check-gray-bus: $(BUILD)/final.odb flow/gray_bus_check.tcl flow/clock_pessimism.tcl flow/limit_between.py
 	@if env CHECK_DESIGN=$(BUILD)/final.odb GRAY_LIMIT_SCALE=0.01 \
 		$(RUN_OPENROAD) flow/gray_bus_check.tcl > $(BUILD)/test_check_gray_bus.log 2>&1; then \
 		echo "gray_bus_check passed limits cut to a hundredth"; exit 1; fi
 	@grep -q "^FAIL lane0 write" $(BUILD)/test_check_gray_bus.log \
 		|| { tail -20 $(BUILD)/test_check_gray_bus.log; echo "gray_bus_check failed for another reason"; exit 1; }
 	@echo "gray_bus_check rejects the tightened limits"
+	@picked=$$($(PYTHON) flow/limit_between.py pick $(BUILD)/test_check_gray_bus.log spread) || exit 1; \
+	name=$$(echo "$$picked" | cut -f1); limit=$$(echo "$$picked" | cut -f2); \
+	if env CHECK_DESIGN=$(BUILD)/final.odb GRAY_SPREAD_LIMIT=$$limit \
+		$(RUN_OPENROAD) flow/gray_bus_check.tcl > $(BUILD)/test_check_gray_spread.log 2>&1; then \
+		echo "gray_bus_check passed a spread limit of $$limit ns"; exit 1; fi; \
+	$(PYTHON) flow/limit_between.py verify $(BUILD)/test_check_gray_spread.log spread "$$name" $$limit
 
 final-utilization: $(BUILD)/final.odb flow/check_floorplan.tcl
 	$(call run_stage,final_utilization,env CHECK_DESIGN=$(BUILD)/final.odb CHECK_SECTIONS="outline final_utilization" $(RUN_OPENROAD) flow/check_floorplan.tcl)

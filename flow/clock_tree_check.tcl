@@ -1,12 +1,15 @@
-# Insertion delay, skew and clock slew of the built trees in one mode (MODE), at every corner
+# Insertion delay, skew and clock slew of the built trees in one mode (MODE), at every corner. Skew
+# is the worst late latency of one sink less the early latency of another, less the pessimism of
+# the clock path that the two share.
 source flow/settings.tcl
 source flow/clock_latency.tcl
+source flow/clock_pessimism.tcl
 
 set mode $::env(MODE)
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/9_cts.odb"}]
 
-# Insertion and skew limits in ns. CLOCK_LIMIT_SCALE scales them all, so that the check can be
-# seen to fail on a good tree.
+# Insertion and skew limits in ns. CLOCK_LIMIT_SCALE scales them all, and CLOCK_SKEW_LIMIT sets
+# every skew limit, so that the check can be seen to fail on a good tree.
 set limits {
     core_clk  {3.5 0.7}
     lane0_clk {3.0 0.5}
@@ -30,6 +33,10 @@ proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
         }
     }
     ::sta::set_slew_limit_clk_recorded $clock $rise_fall $path_type $min_max $slew
+}
+
+foreach corner {slow fast} {
+    if {$corner ni $corners} { error "corner $corner is not set up" }
 }
 
 read_db $design
@@ -94,14 +101,20 @@ proc leaf_driver {pin} {
     return [[$driver getInst] getName]
 }
 
-# Sink latencies, rising edge
+# Sink latencies, rising edge, late alone and with the early latency and clock path. An offset
+# moves the early latency in the ratio of the sink's early to late latency.
 foreach {name pin} $sinks {
     set driver [expr {[dict size $offsets] ? [leaf_driver $pin] : ""}]
     foreach {clock corner latency} [clock_latencies $pin rise] {
+        set offset 0.0
         if {$clock eq "core_clk" && [dict exists $offsets $corner $driver]} {
-            set latency [expr {$latency + [dict get $offsets $corner $driver]}]
+            set offset [dict get $offsets $corner $driver]
         }
-        dict lappend latencies($clock,$corner) $name $latency
+        dict lappend latencies($clock,$corner) $name [expr {$latency + $offset}]
+        if {[info exists paths($clock,$corner)] && [dict exists $paths($clock,$corner) $pin]} continue
+        lassign [sink_latencies $pin $clock $corner] late early clock_pins
+        set early [expr {$early + $offset * $early / $late}]
+        dict set paths($clock,$corner) $pin [list [expr {$late + $offset}] $early $clock_pins]
     }
 }
 foreach {name pin} $gate_pins {
@@ -155,15 +168,21 @@ foreach clock $clocks {
         }
         set values [dict values $latencies($clock,$corner)]
         set insertion [tcl::mathfunc::max {*}$values]
-        set skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
+        set late_skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
         set far ""
         dict for {name latency} $latencies($clock,$corner) { if {$latency == $insertion} { set far $name } }
-        set line [format "%s: sinks %5d, insertion %.3f ns, skew %.3f ns" $label [llength $values] $insertion $skew]
+        lassign [tree_skew $paths($clock,$corner) $clock $corner] skew late_sink early_sink shared
+        if {$shared ne ""} {
+            puts [format "pair %s: late %s, early %s, shared to %s" $label \
+                [get_full_name $late_sink] [get_full_name $early_sink] [get_full_name $shared]]
+        }
+        set line [format "%s: sinks %5d, insertion %.3f ns, skew %.3f ns, late only %.3f" $label \
+            [llength $values] $insertion $skew $late_skew]
         set missed {}
         if {[dict exists $limits $clock]} {
             lassign [dict get $limits $clock] insertion_limit skew_limit
             set insertion_limit [expr {$insertion_limit * $scale}]
-            set skew_limit [expr {$skew_limit * $scale}]
+            set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : $skew_limit * $scale}]
             append line [format " (limits %.3f, %.3f)" $insertion_limit $skew_limit]
             if {$insertion > $insertion_limit} { lappend missed "insertion at $far" }
             if {$skew > $skew_limit} { lappend missed skew }

@@ -1,16 +1,24 @@
 # Gray pointer buses: for each elastic buffer's write pointer (lane clock to core_clk) and read
-# pointer (core_clk to lane clock), the late arrival at each bit's first synchronizer stage, at both
+# pointer (core_clk to lane clock), the arrivals at each bit's first synchronizer stage, at both
 # corners, in func mode. Each bus must keep its bit-to-bit arrival spread within 1.0 ns and each
 # bit's delay from its launching register's clock pin within 10 ns, as the specification's clocking
-# section states. Parasitics are extracted from the routed wires, or estimated from placement on an
-# unrouted database (the log says which). GRAY_LIMIT_SCALE scales both limits, so that the check can
-# be seen to fail on a good layout.
+# section states. The spread is the worst late arrival of one bit less the early arrival of another,
+# less the pessimism of the clock path that their launching registers share. Parasitics are
+# extracted from the routed wires, or estimated from placement on an unrouted database (the log says
+# which). GRAY_LIMIT_SCALE scales both limits, and GRAY_SPREAD_LIMIT sets the spread limit in ns,
+# so that the check can be seen to fail on a good layout.
 source flow/settings.tcl
+source flow/clock_latency.tcl
+source flow/clock_pessimism.tcl
 
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/final.odb"}]
 set scale [expr {[info exists ::env(GRAY_LIMIT_SCALE)] ? $::env(GRAY_LIMIT_SCALE) : 1.0}]
-set spread_limit [expr {1.0 * $scale}]
+set spread_limit [expr {[info exists ::env(GRAY_SPREAD_LIMIT)] ? $::env(GRAY_SPREAD_LIMIT) : 1.0 * $scale}]
 set delay_limit [expr {10.0 * $scale}]
+
+foreach corner {slow fast} {
+    if {$corner ni $corners} { error "corner $corner is not set up" }
+}
 
 read_db $design
 set ::clock_tree_built 1
@@ -62,22 +70,27 @@ proc pin_of {inst_name pin_name} {
     return [dict get $register_pins $iterm]
 }
 
-# Late arrival at a pin for each corner, from the rising edge of its clock: at a data pin over both
-# data edges, at a clock pin for the rising edge alone. The path tag gives corner, clock and edge.
-proc late_arrivals {pin edges} {
+# A bit's latest and earliest arrival at its capture register's D pin over both data edges, from
+# the rising edge at its launching register's clock pin, with each path's clock pins from the source
+proc bit_arrivals {d_pin clk_pin clock corner} {
     set result {}
-    foreach edge $edges {
-        set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) } [$path tag] -> corner clock clock_edge]} continue
-            if {$clock_edge ne "^"} continue
-            set value [expr {[$path arrival] * 1e9}]
-            if {![dict exists $result $corner] || $value > [dict get $result $corner]} { dict set result $corner $value }
-        }
-        $paths finish
+    foreach min_max {max min} {
+        set found [extreme_path $d_pin $clock $corner $min_max [list network 0 sources rise through $clk_pin]]
+        if {$found eq ""} { return "" }
+        lassign $found arrival path
+        set pins [root_first $path]
+        lappend result $arrival [lrange $pins 0 [lsearch -exact $pins $clk_pin]]
     }
     return $result
+}
+
+# Launching clock of a register, from its clock pin
+proc launch_clock {clk_pin} {
+    set clocks {}
+    foreach {clock corner latency} [clock_latencies $clk_pin rise] { lappend clocks $clock }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} { error "[get_full_name $clk_pin]: clocks '$clocks', one expected" }
+    return $clocks
 }
 
 set failures 0
@@ -95,6 +108,7 @@ foreach {label launch capture} $buses {
     }
     foreach corner $corners {
         set arrivals {}
+        set clocks {}
         set worst_delay -1e9
         set worst_bit ""
         dict for {bit ends} $bits {
@@ -105,23 +119,48 @@ foreach {label launch capture} $buses {
             }
             set d_pin [pin_of [dict get $ends capture] D]
             set clk_pin [pin_of [dict get $ends launch] CLK]
-            set d_arrivals [late_arrivals $d_pin {rise fall}]
-            set clk_arrivals [late_arrivals $clk_pin rise]
-            if {![dict exists $d_arrivals $corner] || ![dict exists $clk_arrivals $corner]} {
+            set clock [launch_clock $clk_pin]
+            dict set clocks $bit $clock
+            set found [bit_arrivals $d_pin $clk_pin $clock $corner]
+            set clk_late [extreme_path $clk_pin $clock $corner max {edges rise sources rise}]
+            if {$found eq "" || $clk_late eq ""} {
                 puts "FAIL $label $corner: bit $bit has no arrival"
                 incr failures
                 continue
             }
-            set d_late [dict get $d_arrivals $corner]
-            set clk_late [dict get $clk_arrivals $corner]
-            lappend arrivals $d_late
-            set delay [expr {$d_late - $clk_late}]
+            dict set arrivals $bit $found
+            set delay [expr {[lindex $found 0] - [lindex $clk_late 0]}]
             if {$delay > $worst_delay} { set worst_delay $delay; set worst_bit $bit }
         }
-        if {[llength $arrivals] != 6} continue
-        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-        set line [format "%-12s %-4s spread %.3f ns (limit %.3f), delay %.3f ns at bit %s (limit %.3f)" \
-            $label $corner $spread $spread_limit $worst_delay $worst_bit $delay_limit]
+        if {[dict size $arrivals] != 6} continue
+        if {[llength [lsort -unique [dict values $clocks]]] != 1} {
+            puts "FAIL $label $corner: bits launched by [lsort -unique [dict values $clocks]]"
+            incr failures
+            continue
+        }
+
+        # Every ordered pair of bits
+        set spread -1e9
+        set lates {}
+        dict for {first late_entry} $arrivals {
+            lassign $late_entry late late_pins
+            lappend lates $late
+            dict for {second early_entry} $arrivals {
+                if {$first == $second} continue
+                lassign $early_entry - - early early_pins
+                set shared [last_shared $late_pins $early_pins]
+                set pessimism [expr {$shared eq "" ? 0.0 : [pin_pessimism $shared $clock $corner]}]
+                set value [expr {$late - $early - $pessimism}]
+                if {$value > $spread} {
+                    set spread $value
+                    set pair "$first-$second"
+                    set shared_name [expr {$shared eq "" ? "none" : [get_full_name $shared]}]
+                }
+            }
+        }
+        set late_spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+        set line [format "%-12s %-4s spread %.3f ns at bits %s from %s, late only %.3f (limit %.3f), delay %.3f ns at bit %s (limit %.3f)" \
+            $label $corner $spread $pair $shared_name $late_spread $spread_limit $worst_delay $worst_bit $delay_limit]
         if {$spread > $spread_limit || $worst_delay > $delay_limit} {
             puts "FAIL $line"
             incr failures
