@@ -504,7 +504,9 @@ Register port and resets
      - Outcome
      - Basis
    * - Request raised while cfg_rst_n is low, and dropped before the reset ends
-     - ignored, no acknowledge
+     - ignored, with no acknowledge, unless it is present at one of the first two cfg_clk edges
+       after the pin falls (three when the port's reset synchronizer resolves late). The port then
+       takes it, and the core carries it out without acknowledge.
      - test=resets
    * - Request raised while the core is in reset
      - held without acknowledge and carried out once the port sees the core out of reset. The port
@@ -524,9 +526,7 @@ Register port and resets
      - test=resets
    * - cfg reset while a request is in flight
      - Not yet taken: dropped. Taken: the core carries it out and its acknowledge is lost. Already
-       acknowledged: nothing more. The port can still take a request at the first two cfg_clk
-       edges after cfg_rst_n falls (three when its synchronizer resolves late), and cfg_ack and
-       cfg_rdata are 0 from the moment the pin falls.
+       acknowledged: nothing more. cfg_ack and cfg_rdata are 0 from the moment the pin falls.
      - test=resets (reset asserted in each cycle of a write)
    * - cfg_req held high through a cfg reset
      - taken again as a new request after the reset, so a write held this way is carried out twice
@@ -742,12 +742,12 @@ The top-level testbench is ``tb_marlin_sle``. Its runs, as the sign-off configur
      - every reset alone and together, in traffic and across register accesses, core and cfg resets
        at picosecond phases around the port's transfer edges and across table and correction
        writes, and a stop and start after a pass that ended before step 0
+   * - test=regport
+     - register map, table access, refused requests, triggers against the start window, sweeps and
+       stops
 
 The SRAM model in the bench ends a run when port 0's select, write enable or address changes
 between clock edges while the port is selected, which is how a reset asserted in mid-cycle shows in
 an RTL simulation.
-   * - test=regport
-     - register map, table access, refused requests, triggers against the start window, sweeps and
-       stops
 
 Each run passed in the sign-off run signoff-1.

@@ -593,8 +593,10 @@ synchronizers and one hold-and-drain of a buffer.
        register port holds a new request unacknowledged until the core is out of reset, and
        completes a request already handed to the core as aborted (below).
    * - cfg_rst_n
-     - The register port is reset, cfg_ack and cfg_rdata are 0 and requests are ignored. A request
-       already handed to the core still takes effect, but its acknowledge is dropped.
+     - The register port is reset and cfg_ack and cfg_rdata are 0. Requests raised from the third
+       cfg_clk edge of the reset on are ignored (from the fourth when the port's reset synchronizer
+       resolves late). A request taken before then, or already handed to the core, still takes
+       effect, but its acknowledge is dropped.
 
 Register port across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
