@@ -54,6 +54,14 @@ set resets [get_ports {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_
 set_max_delay 10 -ignore_clock_latency -from $resets
 # Reset pins, asynchronous to every clock, so no hold check
 set_false_path -hold -from $resets
+# Reset pins clear the output registers at once, asynchronously to every clock, so an output's fall
+# to its reset value has no clock edge to be timed against
+set_false_path -from $resets -to [all_outputs]
+
+# The core and register port take their reset at a clock edge, and each cleared register's change
+# must reach the SRAM pins, clock gates and registers without reset before the next edge. Timing
+# traces the clear and preset arcs so that these paths are checked like any other.
+set ::sta_preset_clear_arcs_enabled 1
 
 # Scan ports on their chain's clock: chains 0 to 7 on core_clk, 8 to 11 on the lane clocks, 12 on cfg_clk
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk

@@ -6,9 +6,9 @@ set_thread_count $::env(THREADS)
 read_db $build/8_place.odb
 read_timing constraints/func.sdc
 
-# Scan enable and test mode stay free, as in placement, so that the shift paths get hold repair
+# Scan enable stays free, as in placement, so that the shift paths get hold repair; test mode
+# stays at 0 (reason in flow/place.tcl)
 unset_case_analysis [get_ports $scan_enable]
-unset_case_analysis [get_ports test_mode]
 
 source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -455,7 +455,6 @@ puts "clock sinks moved from inner nets to leaves: [sinks_to_leaves $port_trees]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports $scan_enable]
-unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
 join_front_end

@@ -41,9 +41,9 @@ if {[info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN)} {
     }
 }
 read_timing constraints/func.sdc
-# Scan enable and test mode stay free, so that shift paths keep their hold repair
+# Scan enable stays free, as in placement, so that the shift paths get hold repair; test mode
+# stays at 0 (reason in flow/place.tcl)
 unset_case_analysis [get_ports $scan_enable]
-unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -7,9 +7,9 @@ set_thread_count $::env(THREADS)
 read_db $build/9_clocks.odb
 set ::clock_tree_built 1
 read_timing constraints/func.sdc
-# Scan enable and test mode stay free, as in placement, so that the shift paths keep hold repair
+# Scan enable stays free, as in placement, so that the shift paths get hold repair; test mode
+# stays at 0 (reason in flow/place.tcl)
 unset_case_analysis [get_ports $scan_enable]
-unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

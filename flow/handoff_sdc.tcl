@@ -31,6 +31,11 @@ foreach line [split [string trimright $text \n] \n] {
     if {[string match "set_timing_derate *" $line] && $line in $lines} continue
     lappend lines $line
 }
+# write_sdc leaves out the timer's variables, and without this one the sampled resets' paths
+# through the registers' clear pins go untimed
+if {$::sta_preset_clear_arcs_enabled} {
+    lappend lines "set sta_preset_clear_arcs_enabled 1"
+}
 set file [open $written w]
 puts $file [join $lines \n]
 close $file

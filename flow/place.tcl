@@ -4,10 +4,14 @@ source flow/settings.tcl
 read_db $build/7_scan_stitch.odb
 read_timing constraints/func.sdc
 
-# Scan enable and test mode stay free here, unlike in sign-off's func mode, so that repair also
-# sees the scan paths
+# Scan enable stays free here, unlike in sign-off's func mode, so that repair also sees the shift
+# paths. Test mode stays at 0, as in func mode: both sign-off modes hold it constant, and shift
+# mode holds every reset released, so the paths that test mode opens (the reset synchronizers'
+# bypass, the clock gates' and SRAM selects' test inputs) are timed in no mode. Left free, with
+# the clear arcs traced, they put each reset pin's 10 ns budget on every register behind its
+# synchronizer: -2.121 ns after placement repair in run clear-place-1, where func mode read
+# -0.566 ns on the same database.
 unset_case_analysis [get_ports $scan_enable]
-unset_case_analysis [get_ports test_mode]
 
 source flow/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
