@@ -93,9 +93,10 @@ proc antenna_passes {} {
         legalize -max_displacement $eco_displacement
         unlock $locked
         check_placement -verbose
+        puts "ECO round $round, antenna pass $pass: [keep_corridors $before] nets keep their guides as corridors"
         puts "ECO round $round, antenna pass $pass: [destroy_touched $before] nets touched"
         global_route -end_incremental -allow_congestion
-        puts "ECO round $round, antenna pass $pass: [guide_corridors] buffered nets routed in corridors"
+        puts "ECO round $round, antenna pass $pass: [guide_corridors] nets routed in corridors"
         route_eco ${prefix}_drc_antenna_$pass.rpt $stage_log $no_access
     }
 }

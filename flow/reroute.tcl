@@ -27,6 +27,49 @@ proc destroy_touched {before} {
     return $touched
 }
 
+# Corridors over the guides of every net that an edit touched, for guide_corridors
+# (flow/route_buffers.tcl) to give back once incremental global routing has routed them. The
+# antenna pass's diodes touch a thousand long nets at once, and global routing sent them round
+# both SRAM rows under the congestion there: 255 nets ran more than 1 mm beyond their pins'
+# box, against 51 before the pass, and u_err0/net23697 took 9.3 ns (run eco-detour-1).
+proc keep_corridors {before} {
+    set block [ord::get_db_block]
+    set kept 0
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set r [$guide getBox]
+            set box [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+            if {$box ni $boxes} { lappend boxes $box }
+        }
+        if {![llength $boxes]} continue
+        dict set ::route_corridors $name $boxes
+        incr kept
+    }
+    return $kept
+}
+
+# Signal nets whose guides reach more than 1 mm beyond the box of their pins, for the log
+proc detour_count {} {
+    set block [ord::get_db_block]
+    set far [expr {1000 * [$block getDbUnitsPerMicron]}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getTermBBox]
+        set x0 [$pins xMin]; set y0 [$pins yMin]; set x1 [$pins xMax]; set y1 [$pins yMax]
+        foreach guide [$net getGuides] {
+            set r [$guide getBox]
+            set x0 [expr {min($x0, [$r xMin])}]; set y0 [expr {min($y0, [$r yMin])}]
+            set x1 [expr {max($x1, [$r xMax])}]; set y1 [expr {max($y1, [$r yMax])}]
+        }
+        if {($x1 - $x0 + $y1 - $y0) - ([$pins dx] + [$pins dy]) > $far} { incr count }
+    }
+    return $count
+}
+
 proc lock_placed {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -219,6 +262,7 @@ proc route_eco {drc_report stage_log no_access} {
     global eco_route_retries eco_macro_margin route_min_access_points
     set crossing [macro_crossing_nets $eco_macro_margin]
     puts "ECO routing: [fresh_routes $crossing] nets with guides across an SRAM routed afresh ([join [lrange $crossing 0 9] {, }])"
+    puts "ECO routing: [detour_count] nets with guides more than 1 mm beyond their pins"
     set report $drc_report
     for {set retry 0} {1} {incr retry} {
         if {[catch {detailed_route -output_drc $report -min_access_points $route_min_access_points -verbose 1} message]} {
