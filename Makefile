@@ -190,6 +190,37 @@ random-start: $(DESIGN) $(RTL) $(BENCH_FILES) tb/models/$(SRAM_MASTER).sv
 	done; \
 	exit $$failed
 
+# Every bench run with a watch bound into the register port, which ends the run when take or
+# req_done changes between edges of the clock that samples it. The sign-off's builds leave the watch
+# out, because it reaches inside the design and the netlists have no sle_regport.
+.PHONY: transfer-enables
+TRANSFER_WATCH := tb/tb_marlin_sle_transfer_enables.sv
+
+transfer-enables: $(DESIGN) $(RTL) $(BENCH_FILES) $(TRANSFER_WATCH) tb/models/$(SRAM_MASTER).sv
+	@mkdir -p $(BUILD)/transfer_enables
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		-Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) \
+		--Mdir $(BUILD)/transfer_enables/obj -o bench --top-module tb_marlin_sle -Itb \
+		-v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v tb/models/$(SRAM_MASTER).sv $(RTL) $(BENCH_FILES) \
+		$(TRANSFER_WATCH) > $(BUILD)/transfer_enables/verilate.log 2>&1 || { tail -30 $(BUILD)/transfer_enables/verilate.log; exit 1; }
+	@runs=$$($(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))') \
+		&& [ -n "$$runs" ] || { echo "enable watch: no bench runs read from $(DESIGN)"; exit 1; }; \
+	failed=0; \
+	for run in $$runs; do \
+		args=$$(echo $$run | tr , " "); \
+		log=$(BUILD)/transfer_enables/$$(echo $$run | tr -d +).log; \
+		$(BUILD)/transfer_enables/obj/bench $$args +watch_transfers > $$log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+			echo "enable watch, $$args: pass"; \
+		else \
+			grep -m 3 "BENCH FAIL\|%Error" $$log; \
+			echo "enable watch, $$args: FAIL (exit $$code, $$log)"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
 early: $(BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.odb -j $(THREADS) --out $(BUILD)/signoff_early
 
@@ -457,7 +488,7 @@ scan-sim-final: $(BUILD)/final.odb tests/scan_shift.py tests/scan_shift_tb.sv
 # open; any other miss fails the target at the end.
 OWN_CHECKS := scan-sim-final:scan_shift_simulation four-state:four_state \
 	check-final-clock-tree:clock_tree_targets check-gray-bus:gray_bus_spread \
-	test-check-gray-bus:- final-utilization:- random-start:random_start \
+	test-check-gray-bus:- final-utilization:- random-start:random_start transfer-enables:- \
 	check-trunks:trunk_length check-trunks-final:trunk_length test-check-trunks:- check-sink-shift:sink_shift
 final-checks:
 	@failed=""; \

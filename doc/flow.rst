@@ -172,6 +172,12 @@ each check was seen to fail.
    * - Bench from random start values
      - ``make random-start``
      - only the RTL before its assertion fix, and no failing case is kept
+   * - Every bench run with a watch bound into the register port, which fails when take or
+       req_done changes between edges of the clock that samples it
+     - ``make transfer-enables``
+     - the frozen RTL (commit 18c2e47) in cases cfg_reset_at_take and core_reset_at_serve, each run
+       alone, since the whole resets run stops earlier on the SRAM model's select check. No failing
+       case is kept.
 
 CI
 --
@@ -251,8 +257,8 @@ the first stopped cycle, and the core and cfg_clk domains enter reset at a clock
 sampled synchronizers. The change adds 7 flip-flops and is laid out from synthesis with this flow.
 On the frozen RTL the resets test's cases request_in_core_reset and restart_after_early_pass_end
 fail, and so does the SRAM model's select check. Cases cfg_reset_at_take and core_reset_at_serve
-look for a mid-cycle race that a zero-delay RTL simulation cannot show; they failed only on a copy
-of the RTL broken on purpose, not on the frozen RTL, and stay a listed weakness.
+fail there on the register port's enable watch (``make transfer-enables``), because a reset
+asserted just before a transfer edge moves take or req_done in mid-cycle.
 
 Releases
 --------
@@ -413,6 +419,10 @@ These were found by the bench and by reading the design.
   30 (18 of 20), both over their bars. The survivors change no port, each for a reason read from
   the RTL and listed in the run record "Mutants over three draws". They are judged equivalent by
   reading, not proved.
+- The register port's enable watch runs on the RTL alone, in ``make transfer-enables``. The
+  sign-off's bench, gate-level and mutant runs leave it out, because it reaches inside the design,
+  and each of their runs prints a note that take and req_done were not watched. The watch allows a
+  change of take in the time step of a cfg_req change, and leaves those to cfg_req's input delay.
 - The four-state reset check fails when a lane reset is never applied (``make four-state`` runs
   that case). It still checks only that no control output is unknown, not the values.
 - The bench runs from zeros and the mutants from all ones. ``make random-start`` runs the resets

@@ -749,5 +749,8 @@ The top-level testbench is ``tb_marlin_sle``. Its runs, as the sign-off configur
 The SRAM model in the bench ends a run when port 0's select, write enable or address changes
 between clock edges while the port is selected, which is how a reset asserted in mid-cycle shows in
 an RTL simulation.
+``make transfer-enables`` runs every run above with a watch bound into the register port, which
+ends a run in the same way when take (cfg_clk) or req_done (core_clk) changes between edges of its
+clock.
 
 Each run passed in the sign-off run signoff-1.

@@ -1217,6 +1217,16 @@ module tb_marlin_sle;
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     core_edges(4);
+
+    // Register port enable watches
+    if (transfer_watches == 0 && $test$plusargs("watch_transfers")) begin
+      fail("+watch_transfers given, but no enable watch is bound into sle_regport");
+    end else if (transfer_watches == 0) begin
+      note("take and req_done not watched between clock edges: this build binds no watch into sle_regport");
+    end else if (transfer_moves == 0) begin
+      fail($sformatf("%0d enable watches bound, and none saw take or req_done change", transfer_watches));
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -82,6 +82,10 @@ package tb_marlin_sle_pkg;
   localparam int DAC_CASE = 1;
   localparam int DAC_SYNTH = 2;
 
+  // Register port enable watches, bound by make transfer-enables
+  int transfer_watches = 0;
+  longint transfer_moves = 0;
+
   function automatic logic [31:0] field_mask(input logic [11:0] address);
     if (address == ADDR_CONTROL) return 32'h0000_0001;
     if (address == ADDR_LENGTH) return 32'h0000_1FFF;

@@ -336,8 +336,12 @@
       at_time(take_edge + near_edge[round % near_edge.size()] + (round >= near_edge.size() ? CFG_PERIOD : 0.0));
       cfg_rst_n = 0;
       access_open = 0;
+
+      // The controller drops its request at its own launch time, within the input delay, so that only
+      // the reset can move take between edges
+      cfg_edges(1);
       drop_request();
-      cfg_edges(16);
+      cfg_edges(15);
       cfg_rst_n = 1;
       cfg_edges(8);
 
