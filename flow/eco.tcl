@@ -221,9 +221,11 @@ if {$buffering} {
     legalize -max_displacement $eco_displacement
     unlock $locked
     check_placement -verbose
+    puts "ECO round $round: [keep_fallbacks $before] nets keep their guides as fallbacks"
     puts "ECO round $round: [destroy_touched $before] nets touched by buffering"
     global_route -end_incremental -allow_congestion
-    puts "ECO round $round: [guide_corridors] buffered nets routed in corridors over their old wire"
+    puts "ECO round $round: [use_fallbacks] nets sent more than 1 mm beyond their pins go back to their old guides"
+    puts "ECO round $round: [guide_corridors] nets routed in corridors over their old wire"
     route_eco ${prefix}_drc.rpt $stage_log $no_access
     antenna_passes
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
@@ -253,9 +255,12 @@ if {$buffering} {
         unlock $locked
         check_placement -verbose
         summary "round $round, sized on the extracted parasitics"
+        puts "ECO round $round: [keep_fallbacks $before] nets keep their guides as fallbacks"
         set touched [destroy_touched $before]
         puts "ECO round $round: $touched nets touched by sizing"
         global_route -end_incremental -allow_congestion
+        puts "ECO round $round: [use_fallbacks] nets sent more than 1 mm beyond their pins go back to their old guides"
+        puts "ECO round $round: [guide_corridors] nets routed in corridors over their old wire"
         # A round that changed nothing has nothing to route (the last sizing round of run eco-root-1)
         if {$touched > 0} { route_eco ${prefix}_drc.rpt $stage_log $no_access }
     }
@@ -273,11 +278,15 @@ if {$buffering} {
     sta::redirect_file_begin ${prefix}_electrical.rpt
     report_check_types -max_slew -max_capacitance -violators
     sta::redirect_file_end
+    set slow [slow_nets ${prefix}_electrical.rpt]
+    puts "ECO round $round: [keep_fallbacks $before $slow] nets keep their guides as fallbacks"
     puts "ECO round $round: [destroy_touched $before] nets touched by repair"
     global_route -end_incremental -allow_congestion
     # Nets that still miss their slew limit get fresh global routes. Reconnecting a load, as the
     # round did up to run rc-3, left their guides as they were (record eco-route-1).
-    puts "ECO round $round: [fresh_routes [slow_nets ${prefix}_electrical.rpt]] nets with slew misses routed afresh"
+    puts "ECO round $round: [fresh_routes $slow] nets with slew misses routed afresh"
+    puts "ECO round $round: [use_fallbacks] nets sent more than 1 mm beyond their pins go back to their old guides"
+    puts "ECO round $round: [guide_corridors] nets routed in corridors over their old wire"
     route_eco ${prefix}_drc.rpt $stage_log $no_access
 
     antenna_passes

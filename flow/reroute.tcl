@@ -37,18 +37,77 @@ proc keep_corridors {before} {
     set kept 0
     dict for {name pins} [net_signatures] {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        set boxes {}
-        foreach guide [$net getGuides] {
-            set r [$guide getBox]
-            set box [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
-            if {$box ni $boxes} { lappend boxes $box }
-        }
+        set boxes [guide_boxes [$block findNet $name]]
         if {![llength $boxes]} continue
         dict set ::route_corridors $name $boxes
         incr kept
     }
     return $kept
+}
+
+# Guides before a repair, for use_fallbacks: those of every net that the repair touched and of the
+# named nets. Repair's nets and the nets with slew misses that fresh_routes routes again are routed
+# by incremental global routing under the congestion at the SRAM rows, which sent 51 of them more
+# than 1 mm beyond their pins' box (run eco-detour-1); net22127, from u_corr_odd's p0_rdata[8]
+# across u_corr_even, went round the die with 1.337 pF, 8.8 ns on the round-1 input's worst path
+# (run eco-detour-2).
+set ::fallback_guides {}
+proc keep_fallbacks {before {names {}}} {
+    set block [ord::get_db_block]
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        lappend names $name
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set boxes [guide_boxes $net]
+        if {[llength $boxes]} { dict set ::fallback_guides $name $boxes }
+    }
+    return [dict size $::fallback_guides]
+}
+
+# Each kept net that global routing has just sent more than 1 mm beyond its pins' box, and whose
+# kept guides with its pins stay within 1 mm of that box, is routed in its kept guides
+# (guide_corridors), unless it has a corridor already. Returns the number of such nets and forgets
+# the kept guides.
+proc use_fallbacks {} {
+    set block [ord::get_db_block]
+    set far [expr {1000 * [$block getDbUnitsPerMicron]}]
+    set count 0
+    dict for {name boxes} $::fallback_guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL" || [dict exists $::route_corridors $name]} continue
+        if {[box_excess $net [guide_boxes $net]] <= $far} continue
+        if {[box_excess $net $boxes] > $far} continue
+        dict set ::route_corridors $name $boxes
+        incr count
+    }
+    set ::fallback_guides {}
+    return $count
+}
+
+# A net's guides as boxes, each once
+proc guide_boxes {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set r [$guide getBox]
+        set box [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+        if {$box ni $boxes} { lappend boxes $box }
+    }
+    return $boxes
+}
+
+# How far the half perimeter of a net's pins' box grows with the boxes added, in database units
+proc box_excess {net boxes} {
+    set pins [$net getTermBBox]
+    set x0 [$pins xMin]; set y0 [$pins yMin]; set x1 [$pins xMax]; set y1 [$pins yMax]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set x0 [expr {min($x0, $bx0)}]; set y0 [expr {min($y0, $by0)}]
+        set x1 [expr {max($x1, $bx1)}]; set y1 [expr {max($y1, $by1)}]
+    }
+    return [expr {($x1 - $x0 + $y1 - $y0) - ([$pins dx] + [$pins dy])}]
 }
 
 # Signal nets whose guides reach more than 1 mm beyond the box of their pins, for the log
@@ -58,14 +117,7 @@ proc detour_count {} {
     set count 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        set pins [$net getTermBBox]
-        set x0 [$pins xMin]; set y0 [$pins yMin]; set x1 [$pins xMax]; set y1 [$pins yMax]
-        foreach guide [$net getGuides] {
-            set r [$guide getBox]
-            set x0 [expr {min($x0, [$r xMin])}]; set y0 [expr {min($y0, [$r yMin])}]
-            set x1 [expr {max($x1, [$r xMax])}]; set y1 [expr {max($y1, [$r yMax])}]
-        }
-        if {($x1 - $x0 + $y1 - $y0) - ([$pins dx] + [$pins dy]) > $far} { incr count }
+        if {[box_excess $net [guide_boxes $net]] > $far} { incr count }
     }
     return $count
 }
