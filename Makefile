@@ -154,6 +154,29 @@ SIGNOFF_CONFIG := signoff/marlin_sle.toml
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+	$(MAKE) --no-print-directory prove-reset-fall test-prove-reset-fall
+
+# Proof of the false path on the asynchronously asserting reset synchronizers in func mode's SDC
+# (Yosys SAT, temporal induction), and the same proof seen to fail on the sampled synchronizer,
+# whose output does fall at a clock edge
+.PHONY: prove-reset-fall test-prove-reset-fall
+RESET_PROOF = $(YOSYS) -p "read_slang rtl/sle_reset_sync.sv tests/reset_fall_proof.sv --top reset_fall_proof -G SAMPLED=$(1); \
+	prep -top reset_fall_proof; async2sync; dffunmap; sat -tempinduct -prove-asserts -maxsteps 12 -verify -show-inputs"
+
+prove-reset-fall: rtl/sle_reset_sync.sv tests/reset_fall_proof.sv
+	@mkdir -p $(BUILD)
+	@$(call RESET_PROOF,0) > $(BUILD)/prove_reset_fall.log 2>&1 \
+		&& grep -q "Induction step proven: SUCCESS" $(BUILD)/prove_reset_fall.log \
+		|| { tail -20 $(BUILD)/prove_reset_fall.log; echo "reset fall proof: not proved"; exit 1; }
+	@echo "reset fall proof: sync_q of a synchronizer that asserts with its pin never falls at a clock edge"
+
+test-prove-reset-fall: rtl/sle_reset_sync.sv tests/reset_fall_proof.sv
+	@mkdir -p $(BUILD)
+	@if $(call RESET_PROOF,1) > $(BUILD)/test_prove_reset_fall.log 2>&1; then \
+		echo "reset fall proof passed on the sampled synchronizer"; exit 1; fi
+	@grep -q "model found for base case: FAIL" $(BUILD)/test_prove_reset_fall.log \
+		|| { tail -20 $(BUILD)/test_prove_reset_fall.log; echo "reset fall proof failed for another reason"; exit 1; }
+	@echo "reset fall proof finds the sampled synchronizer's fall at an edge"
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function

@@ -58,6 +58,20 @@ set_false_path -hold -from $resets
 # to its reset value has no clock edge to be timed against
 set_false_path -from $resets -to [all_outputs]
 
+# The synchronizers that assert with their pin (u_rst_core, u_rst_lane0 to 3, u_rst_cfg) never
+# lower sync_q at a clock edge, so no path starts with that fall. Proof: at an edge with the pin
+# high, meta_q loads 1 and sync_q loads meta_q; a low pin clears both at once. So once the pin has
+# been low, meta_q = 0 implies sync_q = 0 (both cleared together, and an edge with the pin high
+# sets meta_q), and sync_q can only fall at an edge from meta_q = 0 with sync_q = 1, which that
+# rules out. Every reset pin is low at power-up (Marlin-SLE integration notes, section Resets).
+# make prove-reset-fall proves it on the RTL by temporal induction (tests/reset_fall_proof.sv).
+# Their rise at an edge, the release, is timed, and the pins' own paths keep their bound above.
+# Traced through the clear arcs, that fall reached status[6] at -1.414 ns at global routing in run
+# rc-18, through the status registers' clear.
+set async_synchronizers [get_cells {u_rst_core/sync_q* u_rst_lane0/sync_q* u_rst_lane1/sync_q*
+                                    u_rst_lane2/sync_q* u_rst_lane3/sync_q* u_rst_cfg/sync_q*}]
+set_false_path -from $async_synchronizers -fall_through [get_pins -of_objects $async_synchronizers -filter "direction == output"]
+
 # The core and register port take their reset at a clock edge, and each cleared register's change
 # must reach the SRAM pins, clock gates and registers without reset before the next edge. Timing
 # traces the clear and preset arcs so that these paths are checked like any other.
