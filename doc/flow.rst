@@ -103,8 +103,12 @@ round, twice. Each round runs in a session of its own on parasitics extracted fr
      - ECO
      - Slow clock leaves are stepped up (``flow/clock_eco.tcl``), then design, setup and hold repair
        run, without buf_1 or clock buffers (record eco-repeaters-1). Only new and resized cells are legalized, each to a site clear of its neighbours, and
-       the nets that changed are routed incrementally. Last, one antenna diode is put at each
-       failing pin (``flow/diodes.tcl``) and those nets are routed again.
+       the nets that changed are routed incrementally. A net that incremental global routing
+       sends more than 1 mm beyond its pins' box gets back the guides that it had before the
+       round, where those stayed within 1 mm (``use_fallbacks`` in ``flow/reroute.tcl``; every
+       round does this). Last, one antenna diode is put at each failing pin (``flow/diodes.tcl``)
+       and those nets are routed again inside the guides that they had before (record rc-17,
+       section Detours in the ECO rounds' routing).
    * - 2
      - buffering
      - A buf_8 is put on the routed wire of each net with a slew, capacitance or antenna miss and at
@@ -172,6 +176,11 @@ each check was seen to fail.
    * - Bench from random start values
      - ``make random-start``
      - only the RTL before its assertion fix, and no failing case is kept
+   * - Proof that a reset synchronizer asserting with its pin never lowers its output at a clock
+       edge, for func mode's false path on that fall (Yosys SAT, temporal induction; in
+       ``make ci``)
+     - ``make prove-reset-fall``, ``tests/reset_fall_proof.sv``
+     - the sampled synchronizer (``make test-prove-reset-fall``), whose output falls at an edge
    * - Every bench run with a watch bound into the register port, which fails when take or
        req_done changes between edges of the clock that samples it
      - ``make transfer-enables``
@@ -365,24 +374,17 @@ met1 and met2 adjustments at 0.35 and 0.3, global routing ends with none (record
 ECO round 0
 ~~~~~~~~~~~
 
-ECO round 0's rerouting took setup from +0.043 ns to −10.722 ns in rc-7, rc-9 and rc-10, and round
-1 recovered it. The worst path ran through wire25053, a clkbuf_1 that round 0's design repair put
-on a net of 0.919 pF once routed. Record eco-repeaters-1 put it down to nets that repair makes
-having no estimate on extracted parasitics, and the ECO rounds bar buf_1 and the clock buffers
-since then.
-
-From commit cfb2fb1 to 2a9774a a second fault hid such nets from the ECO altogether. The clock
-route reads its fixed wires back from a DEF, and a database read from a DEF has no module
-instances, so that the flat names' '/' reads as a hierarchy divider and ``read_spef`` found no net
-for 60,930 drivers (record rc-12). Release 1.2's flow read no DEF, and its flow timing equalled
-sign-off's. Since commit 2a9774a the files are read with '|' as the divider, and every read fails
-if a routed net with loads is left bare (``require_annotation`` in ``flow/settings.tcl``).
-
-With every net read, round 0 of run rc-14 repaired setup to +0.098 ns at ss, and its rerouting
-then left −6.269 ns on round 1's input. The worst path runs through net21908, whose pins lie
-471 um apart: detailed routing gave it 2,283 um of wire, and round 0's antenna diode and reroute
-7,571 um (record rc-14). rc-12's worst net grew the same way. Run rc-15 repeated rc-14's rounds figure for figure and
-ended at +0.063 ns after round 5, which the sign-off matched (record rc-15).
+ECO round 0 repairs setup to about 0 ns on its input's parasitics, and its rerouting then loses
+some of it again: the nets that it touches are routed by incremental global routing under the
+congestion at the SRAM rows, which sends some of them round the rows. In rc-14 and rc-15 round 1's
+input read −6.269 ns at ss, and the later rounds won it back (+0.063 ns after round 5 in rc-15,
+record rc-15). Since commits 123c54a and e2dc340 the antenna pass routes its nets inside their old
+guides, and a net sent more than 1 mm beyond its pins' box gets its old guides back. Replays of
+round 0 on rc-17's repaired RTL read −6.285 ns on round 1's input without these, −2.210 ns with the
+antenna pass's corridors and −0.899 ns with both (runs eco-detour-1 to eco-detour-3, record rc-17).
+Every ECO routing logs how many nets are left more than 1 mm beyond their pins, and every read of
+extracted parasitics fails if a routed net with loads is left bare (``require_annotation`` in
+``flow/settings.tcl``, record rc-12).
 
 Repeatability
 ~~~~~~~~~~~~~
@@ -412,9 +414,6 @@ These were found by the bench and by reading the design.
   aborted with cfg_rdata = 0 (Marlin-SLE interface, section Register port and resets), since the
   port samples the pin at that edge. The core reset pin reaches the register port through one
   flip-flop, a crossing of scheme "other" that the sign-off lists as not verified.
-- The sampled core reset reaches the SRAMs' control pins through the registers' clear-to-output
-  arcs, which the timing analysis does not trace; the recovery check at those registers is timed
-  by the sign-off, and the clear then has most of the 12.5 ns cycle to reach the pins.
 - Before commit bfb28ba the default mutant draw caught 29 of 30 (19 of 20 control mutants) and ``--seed 3`` caught 26 of
   30 (18 of 20), both over their bars. The survivors change no port, each for a reason read from
   the RTL and listed in the run record "Mutants over three draws". They are judged equivalent by

@@ -831,3 +831,53 @@ readings on routed databases before it are low; sign-off's are not affected.
      - 0
      - not read
      - rc-17
+   * - eco-detour-1
+     - dr-access-1's database, 2de72a3 with a count of nets far beyond their pins, ECO round 0 at 7 threads
+     - ECO round 0
+     - −0.085 (after repair, ss)
+     - −0.085
+     - +0.046 (ff)
+     - not read
+     - 0
+     - not read
+     - rc-17
+   * - eco-detour-2
+     - dr-access-1's database, 2de72a3 with the antenna pass's corridors (123c54a), ECO round 0 at 7 threads
+     - ECO round 0
+     - −2.210 (round 1's input, ss)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - rc-17
+   * - clear-sta-1
+     - eco-probe-1's round-5 input, clear arcs traced
+     - timing only
+     - −4.39 (ss, through clear arcs)
+     - not read
+     - +0.12 (removal, ff)
+     - not run
+     - not run
+     - not read
+     - rc-17
+   * - clear-place-1
+     - rc-17's scan-stitched database, clear arcs traced, test_mode free
+     - placement repair
+     - −2.121 (−0.566 with test_mode at 0)
+     - −1,899
+     - +0.106 (ff)
+     - not run
+     - not run
+     - not read
+     - rc-17
+   * - eco-detour-3
+     - dr-access-1's database, 2de72a3 with the antenna corridors and the fallbacks (e2dc340), ECO round 0 at 4 threads
+     - ECO round 0
+     - −0.899 (round 1's input, ss)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - rc-17

@@ -23,9 +23,11 @@ Release 1.2 has four RTL faults that main repairs (commit bfb28ba; flow notes, s
 freeze): a register request raised in the first cfg_clk edges of a core reset is acknowledged and
 lost; a stop and start after a pass that ended before step 0 lose the next run's first pass and set
 UPDATE_LATE; and a core or cfg reset asserted in mid-cycle can write a wrong SRAM word or carry out
-a register request that mixes two. **Main's RTL is not laid out**: its release candidate rc-17
-stopped in detailed routing on one violation at an SRAM pin (record rc-17), so there is no release
-1.3, and release 1.2 stays the only signed-off layout, faults included.
+a register request that mixes two. **Main's RTL is not signed off**: its release candidate rc-17
+stopped in detailed routing on one violation at an SRAM pin (record rc-17), and rc-18, a clean
+clone of commit 0813557 moved to 5af8dff before its ECO stage (record rc-18), had not finished when
+this was written. So there is no release 1.3, and release 1.2 stays the only signed-off layout,
+faults included.
 
 The flow on main, with the second revision of the core tree, reached SIGNOFF PASS on the frozen RTL
 in run rc-15 (record rc-15), in 4 h 10 min with its own checks. That run is no release, since its
@@ -63,6 +65,7 @@ hold margins do not cover that view's error.
 | Scan shift through 13 chains | every chain | 13 of 13, 9,791 flip-flops, final netlist | 13 of 13 with the tracer fixed (commit 383b00e) | |
 | Gray pointer bus spread | ≤ 1 ns | not measured early/late | 1.072 ns early/late (lane1 read, ss; fails, pending), 0.825 late only | |
 | Control output unknown after reset | none | none | none | |
+| Register port: take and req_done change only at their clock's edges (own watch, `make transfer-enables`) | every bench run | not run (watch added later) | not run | fails on the frozen RTL (commit 18c2e47) in cases cfg_reset_at_take and core_reset_at_serve; main's RTL passed 10 of 10 runs |
 | Bench from random start values | passes | passes at seed 1 (resets, workload) | the same | fails 6 ns in (rc-3) |
 | Trigger to first drive word | ≤ 9 cycles | 8 | 8 | |
 | Update span | ≤ 1,024 cycles | 1,024 | 1,024 | |
@@ -78,16 +81,18 @@ hold margins do not cover that view's error.
 
 ## Open items
 
-- Main's RTL (commit bfb28ba) must be laid out and signed off. Run rc-17 stopped in detailed
-  routing: the route from u_corr_odd/_142_ meets the web0 pin of SRAM u_corr_odd with a met3
-  overlap 0.19 um tall, under the 0.3 um width (NS Metal), and the ECO rounds' retries, added to
-  the stage in commit 01fd34f, left it, as did a cell move and via-in-pin (runs dr-retry-1 and
-  dr-vip-1, not committed). With at least 5 access points a pin the same database routed clean
-  (run dr-access-1), and detailed routing and the ECO rounds now ask for that (commit 7082056);
-  an ECO probe from that database (run eco-probe-1) routed every round clean but left setup at
-  −0.996 ns at ss on round 5's input, after round 0's rerouting took it from −0.085 to −6.285 ns
-  (record rc-17). The rerouting damage in the ECO rounds must be fixed before the next release
-  candidate, which takes about 4 h 10 min and must start early in a session.
+- Main's RTL (commit bfb28ba) must be laid out and signed off, with the registers' clear and
+  preset arcs traced. Func mode's SDC sets `sta_preset_clear_arcs_enabled` (commit f9cd2be); on
+  rc-17's repaired RTL, laid out before that, the sampled core reset missed setup through those
+  arcs at 2,476 endpoints, by up to 4.39 ns at u_corr_even's din0[17] (run clear-sta-1, record
+  rc-17). With the arcs traced the flow holds test_mode at 0, and the fall of an asynchronously
+  asserting synchronizer's output at a clock edge is a false path, proved by `make
+  prove-reset-fall` (commit 5af8dff). Run rc-18 lays out main's RTL with these; see record rc-18
+  for where it stands.
+- ECO round 0's rerouting loses setup that its repair gained. On rc-17's repaired RTL, replays of
+  round 0 read −6.285 ns at ss on round 1's input with the earlier flow, and −0.899 ns with the
+  antenna pass's corridors and the fallback to old guides (commits 123c54a and e2dc340, runs
+  eco-detour-1 to eco-detour-3, record rc-17). The later rounds must recover the rest.
 - Core clock tree: on rc-15's final database 3.707 ns of insertion and 1.072 ns of early/late skew
   at ss, against 3.5 and 0.7 ns (row clock_tree_targets). The tree stage had 3.321 ns and 0.500 ns
   on late arrivals; the ECO stage's repair and rerouting add the rest, and sinks move by up to
@@ -97,12 +102,10 @@ hold margins do not cover that view's error.
 - Gray pointer buses: lane1's read bus spreads 1.072 ns early/late at ss on rc-15 against 1.0 ns,
   because bit 5 takes 1.624 ns from its launching register's clock pin against about 0.96 ns for
   the others (row gray_bus_spread). The other buses are within 0.882 ns.
-- ECO round 0's rerouting takes setup from +0.098 ns to −6.269 ns at ss (rc-14, rc-15), and three
-  rounds win it back; the worst path crosses SRAM u_err0 (record rc-14).
 - The sign-off's routing check does not see shorts with an SRAM's obstruction. This is a fault of
   the `signoff` command, listed as the 'tool:' row routing_macro_shorts; the flow stops on any
-  violation in the router's own report instead (`make test-route-check`). signoff is still 1.6d,
-  and no database with such shorts is left, so the row was not tried again.
+  violation in the router's own report instead (`make test-route-check`). signoff is still 1.6d
+  on 2026-12-30, and no database with such shorts is left, so the row was not tried again.
 - Margins are thin: setup +0.018 ns (release 1.2) and +0.063 ns (rc-15) at ss, hold +0.027 ns at
   ff in both, on the SRAM's typical-only view.
 
@@ -122,6 +125,7 @@ platform files from `$FLOW_HOME`.
 make ci
 ```
 
-`.ci/run` installs what is missing and calls `make ci`, which runs the model's self-checks,
+`.ci/run` installs what is missing and calls `make ci`, which runs the model's self-checks, the
+reset fall proof and its failing case,
 `signoff run signoff/marlin_sle.toml --only lock,design,bench,coverage,mutants` and the flow through
 global placement with its checks, then `signoff run --early` on the placed database.
