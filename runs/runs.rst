@@ -881,3 +881,13 @@ readings on routed databases before it are low; sign-off's are not affected.
      - 0
      - not read
      - rc-17
+   * - rc-18
+     - bfb28ba (clone of 0813557, moved to 5af8dff before the ECO stage), 11 threads
+     - sign-off: SIGNOFF FAIL (slack, electrical)
+     - −0.557 (ss, sign-off)
+     - −12.87 (47 endpoints)
+     - +0.034 (ff)
+     - 0
+     - 0
+     - 769,490 (sign-off's cell area)
+     - rc-18

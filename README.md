@@ -25,8 +25,9 @@ lost; a stop and start after a pass that ended before step 0 lose the next run's
 UPDATE_LATE; and a core or cfg reset asserted in mid-cycle can write a wrong SRAM word or carry out
 a register request that mixes two. **Main's RTL is not signed off**: its release candidate rc-17
 stopped in detailed routing on one violation at an SRAM pin (record rc-17), and rc-18, a clean
-clone of commit 0813557 moved to 5af8dff before its ECO stage (record rc-18), had not finished when
-this was written. So there is no release 1.3, and release 1.2 stays the only signed-off layout,
+clone of commit 0813557 moved to 5af8dff before its ECO stage, read **SIGNOFF FAIL** (record
+rc-18): setup −0.557 ns at ss through a clear arc from the sampled core reset, and 1,474 slew
+misses at the clock gates' test_mode pins. So there is no release 1.3, and release 1.2 stays the only signed-off layout,
 faults included.
 
 The flow on main, with the second revision of the core tree, reached SIGNOFF PASS on the frozen RTL
@@ -87,8 +88,15 @@ hold margins do not cover that view's error.
   arcs at 2,476 endpoints, by up to 4.39 ns at u_corr_even's din0[17] (run clear-sta-1, record
   rc-17). With the arcs traced the flow holds test_mode at 0, and the fall of an asynchronously
   asserting synchronizer's output at a clock edge is a false path, proved by `make
-  prove-reset-fall` (commit 5af8dff). Run rc-18 lays out main's RTL with these; see record rc-18
-  for where it stands.
+  prove-reset-fall` (commit 5af8dff). Run rc-18 laid out main's RTL with these and read SIGNOFF FAIL, with 26
+  checks passed (record rc-18). Slack: 47 endpoints miss setup at ss in func mode, worst −0.557 ns
+  from u_rst_core_sampled/sync_q through u_update/hist_en[0]'s clear arc to a clock gate of
+  u_gate_update (`runs/rc-18/setup_ss.txt`). Electrical: the net of test_mode, which the flow now
+  holds at 0 and so leaves unrepaired, reaches the clock gates' SCE pins with up to 80.73 ns of
+  slew at ss (1,474 pins). Holding test_mode at 0 in the flow must be undone, and the reset pins'
+  paths through the synchronizers' test bypass kept out of the flow's repair another way. The next
+  candidate must run from one commit and start at the beginning of a session: rc-18 took 5 h
+  20 min to the end of the sign-off at 11 threads, about 4 hours of it in the ECO stage.
 - ECO round 0's rerouting loses setup that its repair gained. On rc-17's repaired RTL, replays of
   round 0 read −6.285 ns at ss on round 1's input with the earlier flow, and −0.899 ns with the
   antenna pass's corridors and the fallback to old guides (commits 123c54a and e2dc340, runs
