@@ -21,6 +21,13 @@ set trunk_stage 1000.0
 set trunk_share 4
 set trunk_share_extent 600.0
 
+# Buffer trees for the clock gates' enable and test inputs (signal_tree in flow/cts.tcl): up to
+# enable_tree_size loads for each buffer, within enable_tree_extent um at the first level (a mid's
+# extent), with a master for each level and the last for the levels above
+set enable_tree_size 8
+set enable_tree_extent 150.0
+set enable_tree_masters {buf_4 buf_8 buf_12}
+
 # Planning figures at ss with the late derate, in ns: pin and port, trunk per mm on each layer, and
 # the local levels of a gated register (point, mid, clone) and of an ungated sink (point, leaf). The
 # trunk costs are those of a lone routed trunk (run trial-trunk-1), without the coupling to the

@@ -7,7 +7,7 @@ read_db $build/8_place.odb
 read_timing constraints/func.sdc
 
 # Scan enable stays free, as in placement, so that the shift paths get hold repair; test mode
-# stays at 0 (reason in flow/place.tcl)
+# stays at 0 for timing repair and is free for design repair (reasons in flow/place.tcl)
 unset_case_analysis [get_ports $scan_enable]
 
 source flow/rc.tcl
@@ -193,9 +193,59 @@ foreach group [bisect $plain $leaf_size $leaf_extent] {
     incr leaf_count
 }
 
-# Gate clones
+# Buffer tree by recursive bisection for the loads of a signal net, given as {iterm x y}: a
+# buffer for up to enable_tree_size loads within enable_tree_extent um at the first level, the
+# extent doubling at each level above, until up to enable_tree_size inputs hang on the root net.
+# The first two levels do not group loads across an SRAM row. Returns the number of buffers.
+proc signal_tree {prefix root loads} {
+    global enable_tree_size enable_tree_extent enable_tree_masters
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set extent $enable_tree_extent
+    set count 0
+    for {set level 0} {[llength $loads] > $enable_tree_size} {incr level} {
+        if {$level < 2} {
+            set groups [bisect_by_region $loads $enable_tree_size $extent]
+        } else {
+            set groups [bisect $loads $enable_tree_size $extent]
+        }
+        set master [lindex $enable_tree_masters [expr {min($level, [llength $enable_tree_masters] - 1)}]]
+        set next {}
+        foreach group $groups {
+            if {[llength $group] == 1} { lappend next [lindex $group 0]; continue }
+            lassign [group_centre $group] x y
+            set name ${prefix}_$count
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            [$inst findITerm X] connect $net
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $net
+            }
+            lappend next [list [$inst findITerm A] $x $y]
+            incr count
+        }
+        if {[llength $next] >= [llength $loads]} { set loads $next; break }
+        set loads $next
+        set extent [expr {2 * $extent}]
+    }
+    foreach item $loads {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $root
+    }
+    return $count
+}
+
+# Gate clones. Each gate's enable and the test input of every gate then reach the clones through a
+# buffer tree like the clock's. Left to design repair, u_gate_update's enable ran through a chain of
+# ten buffers across the die, 4.1 ns of the path from the sampled core reset that missed setup by
+# 0.557 ns at ss in run rc-18.
 set clone_inputs {}
 set clone_count 0
+set test_loads {}
+set enable_buffers 0
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     set enable [[$gate findITerm GATE] getNet]
@@ -209,6 +259,7 @@ foreach gate $gates {
     }
     set groups [bisect $sinks $gated_leaf_size $leaf_extent]
     set index 0
+    set enable_loads {}
     foreach group $groups {
         lassign [group_centre $group] x y
         if {$index == 0} {
@@ -227,10 +278,21 @@ foreach gate $gates {
         $clone setPlacementStatus PLACED
         foreach item $group { [lindex $item 0] connect $net }
         lappend clone_inputs [list [$clone findITerm CLK] $x $y]
+        lappend enable_loads [list [$clone findITerm GATE] $x $y]
+        dict lappend test_loads [$test getName] [list [$clone findITerm SCE] $x $y]
         incr index
     }
+    incr enable_buffers [signal_tree [$gate getName]_enable $enable $enable_loads]
+}
+# The test inputs of the clones of all gates on one net share a tree
+set test_buffers 0
+set test_index 0
+dict for {name loads} $test_loads {
+    incr test_buffers [signal_tree clock_gate_test_$test_index [$block findNet $name] $loads]
+    incr test_index
 }
 puts "core leaves: $leaf_count inverters, [llength $gates] clock gates with $clone_count clones"
+puts "clock gate inputs: $enable_buffers enable tree buffers, $test_buffers test tree buffers"
 
 # Mids and distribution points
 proc tree_level {prefix master groups} {
@@ -729,7 +791,7 @@ foreach corner $corners {
 
 # Setup repair, then hold repair on the legalized placement
 set hold_margin 0.05
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_free -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 join_front_end
 legalize

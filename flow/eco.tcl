@@ -42,7 +42,7 @@ if {[info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN)} {
 }
 read_timing constraints/func.sdc
 # Scan enable stays free, as in placement, so that the shift paths get hold repair; test mode
-# stays at 0 (reason in flow/place.tcl)
+# stays at 0 for timing repair and is free for design repair (reasons in flow/place.tcl)
 unset_case_analysis [get_ports $scan_enable]
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
@@ -266,7 +266,7 @@ if {$buffering} {
     }
     puts "ECO round $round: [check_antennas -report_file ${prefix}_antenna.rpt] antenna nets after routing"
 } elseif {$worst < 0 || $misses > 0 || $violations > 0 || $clock_edits > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design_free -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
     set locked [lock_unchanged $masters]

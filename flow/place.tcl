@@ -10,7 +10,8 @@ read_timing constraints/func.sdc
 # bypass, the clock gates' and SRAM selects' test inputs) are timed in no mode. Left free, with
 # the clear arcs traced, they put each reset pin's 10 ns budget on every register behind its
 # synchronizer: -2.121 ns after placement repair in run clear-place-1, where func mode read
-# -0.566 ns on the same database.
+# -0.566 ns on the same database. Design repair sees test mode free (repair_design_free in
+# flow/settings.tcl), so that its net meets the slew and capacitance limits.
 unset_case_analysis [get_ports $scan_enable]
 
 source flow/rc.tcl
@@ -67,12 +68,12 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 # Slew, capacitance and fanout, then setup
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_free -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Setup repair leaves a few slew and capacitance misses (60 to 70 of each on the first netlists),
 # which a second pass clears without losing slack
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_free -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Cells that repair added inside the front-end fence join it, or legalization would push them out
 set block [ord::get_db_block]

@@ -222,6 +222,17 @@ set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10
 
+# Design repair with test_mode free. Both sign-off modes hold test_mode constant, and the stages
+# hold it at 0 for timing repair (reason in flow/place.tcl), but the sign-off judges the slew and
+# capacitance of its net whatever the case analysis, and repair_design passes over a net that case
+# analysis holds constant: in run rc-18 the clock gates' SCE pins were left at up to 80.73 ns
+# against 0.75 ns at ss. Free, the net is repaired like any other; the limits apply to every pin.
+proc repair_design_free {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # The scan twin of a flip-flop master, or "" for any other cell
 proc scan_twin {master} {
     if {[regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} $master -> prefix rest]} {
