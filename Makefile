@@ -549,5 +549,12 @@ route-picture: $(BUILD)/final.odb flow/render_layout.py
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/render_layout.py -rd def_path=$(BUILD)/final.def -rd png_path=$(BUILD)/route.png \
 		-rd lefs=$(STREAM_LEFS)
 
+# Paths from the sampled reset synchronizers with the registers' clear and preset arcs traced and
+# not, on the final database, for the run record (a report, not a check)
+.PHONY: clear-arcs
+clear-arcs: $(BUILD)/final.odb flow/clear_arcs.tcl $(SETTINGS) $(SDC)
+	$(call run_stage,clear_arcs,env CLEAR_DB=$(BUILD)/final.odb CLEAR_OUT=$(BUILD)/clear_arcs $(RUN_OPENROAD) flow/clear_arcs.tcl)
+	@head -9 $(BUILD)/clear_arcs.txt
+
 # Hand-off views
 include flow/handoff.mk
