@@ -50,6 +50,7 @@ foreach traced {1 0} {
     foreach {cell q} $sources {
         foreach {corner min_max check} {slow max setup fast min hold} {
             lassign [worst_from $q $corner $min_max] slack endpoint
+            if {$traced && $check eq "setup"} { set worst_setup($cell) $endpoint }
             puts $file [format "%-22s arcs %-10s %-5s at %-4s: %8.3f ns at %s" $cell \
                 [expr {$traced ? "traced" : "not traced"}] $check $corner $slack $endpoint]
         }
@@ -58,8 +59,10 @@ foreach traced {1 0} {
 set ::sta_preset_clear_arcs_enabled 1
 foreach {cell q} $sources {
     puts $file "\n# Worst setup path at the slow corner from $cell, arcs traced"
+    set endpoint [get_pins -quiet $worst_setup($cell)]
+    if {![llength $endpoint]} { set endpoint [get_ports $worst_setup($cell)] }
     sta::redirect_string_begin
-    report_checks -through $q -corner slow -path_delay max -fields {slew cap fanout} -digits 3
+    report_checks -through $q -to $endpoint -corner slow -path_delay max -fields {slew cap fanout} -digits 3
     puts $file [sta::redirect_string_end]
 }
 close $file
