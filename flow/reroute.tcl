@@ -310,19 +310,14 @@ proc macro_crossing_nets {margin} {
 # have their nets routed afresh. Where the router ends with violations, the nets that they name are
 # routed afresh and the signal nets whose guides pass within eco_route_halo um of them lose their
 # wires, up to eco_route_retries times; violations left after that stop the stage.
-# Each ECO routing stops after eco_route_end_iter iterations and leaves what is left to the retries
-# below. In run rc-19's round 0 the router had 23,247 violations after its first iteration, 108
-# after its twelfth, and then ran on at 108 with one worker busy for 10 to 13 minutes an iteration.
-set eco_route_end_iter 10
 proc route_eco {drc_report stage_log no_access} {
-    global eco_route_retries eco_macro_margin route_min_access_points eco_route_end_iter
+    global eco_route_retries eco_macro_margin route_min_access_points
     set crossing [macro_crossing_nets $eco_macro_margin]
     puts "ECO routing: [fresh_routes $crossing] nets with guides across an SRAM routed afresh ([join [lrange $crossing 0 9] {, }])"
     puts "ECO routing: [detour_count] nets with guides more than 1 mm beyond their pins"
     set report $drc_report
     for {set retry 0} {1} {incr retry} {
-        if {[catch {detailed_route -output_drc $report -min_access_points $route_min_access_points \
-                -droute_end_iter $eco_route_end_iter -verbose 1} message]} {
+        if {[catch {detailed_route -output_drc $report -min_access_points $route_min_access_points -verbose 1} message]} {
             no_access_stop $message $stage_log $no_access
         }
         lassign [route_violations $report] count nets
