@@ -42,6 +42,14 @@ Stages
 Runs repeat at a fixed thread count (``THREADS``, 8 by default). The stages write into ``BUILD``
 (``build/marlin_sle`` by default), and the sign-off configuration reads that folder.
 
+Every stage's timing repair reads func mode's constraints with scan_en free, so that the shift
+paths get hold repair too, and test_mode held at 0, as both sign-off modes hold it constant: left
+free, the reset synchronizers' test bypass put each reset pin's budget on every register behind
+it once the clear arcs are traced (run clear-place-1, record rc-17). Design repair runs with
+test_mode free as well (``repair_design_free`` in ``flow/settings.tcl``), because it passes over a
+net that case analysis holds constant while the sign-off judges that net's slew: in rc-18 the
+clock gates' test inputs were left at up to 80.73 ns against 0.75 ns (record rc-18).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -61,8 +69,11 @@ Runs repeat at a fixed thread count (``THREADS``, 8 by default). The stages writ
        nearest leaf buffer. The core tree is built twice from the same placement: the first
        pass's tree nets are routed alone and extracted (``flow/clock_route.tcl``, CLOCK_PASS=offsets),
        and the second pass balances on the estimate plus each leaf driver's offset between the two
-       (record two-1). Mirroring runs in a session of its own (``flow/mirror.tcl``), so that the
-       stage repeats exactly (record repeat-1).
+       (record two-1). Each clock gate's enable and the gates' test input reach the clones through
+       buffer trees built with them, by recursive bisection like the tree's levels: a buf_4 for up
+       to 8 clones within 150 um, then buf_8 and buf_12 levels (``signal_tree``; record rc-19).
+       Mirroring runs in a session of its own (``flow/mirror.tcl``), so that the stage repeats
+       exactly (record repeat-1).
    * - ``make global_route``
      - The core tree's nets down to the mids are routed alone, global and detailed, and read back
        with their paths FIXED (``flow/clock_route.tcl``), so that the signal route leaves them as
@@ -232,6 +243,9 @@ The release flow places timing-driven, which takes about 20 minutes on 8 threads
    * - b0d5071
      - clean clone, empty HOME, 3 threads each, beside two detailed-routing probes
      - 13 min 9 s
+   * - aace005
+     - clean clone, empty HOME, 2 threads each (``CI_THREADS=2``), beside run rc-19 at 14 threads
+     - 16 min 41 s
 
 RTL freeze
 ----------
@@ -382,6 +396,12 @@ record rc-15). Since commits 123c54a and e2dc340 the antenna pass routes its net
 guides, and a net sent more than 1 mm beyond its pins' box gets its old guides back. Replays of
 round 0 on rc-17's repaired RTL read −6.285 ns on round 1's input without these, −2.210 ns with the
 antenna pass's corridors and −0.899 ns with both (runs eco-detour-1 to eco-detour-3, record rc-17).
+Round 0's routing is also the stage's longest part. In run rc-19 the router's report on the
+repaired nets went from 23,247 violations after its first iteration to 108 after its fourteenth,
+rose to 257 and 223 on the way, and reached 0 at 07:17 UTC, about 2 h 15 min after the routing
+began at 05:03, with 10 to 13 minutes an iteration and about one core busy late on. Stopped after 10
+iterations and left to the retries (run rc-20), the same routing kept 240 violations and the round
+stopped (record rc-19).
 Every ECO routing logs how many nets are left more than 1 mm beyond their pins, and every read of
 extracted parasitics fails if a routed net with loads is left bare (``require_annotation`` in
 ``flow/settings.tcl``, record rc-12).

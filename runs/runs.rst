@@ -891,3 +891,23 @@ readings on routed databases before it are low; sign-off's are not affected.
      - 0
      - 769,490 (sign-off's cell area)
      - rc-18
+   * - rc-19
+     - bfb28ba (clean clone of 9b7a44e), 14 threads
+     - ECO round 0 (not finished when the session's landing time came)
+     - −1.985 (global routing); −2.267 (ECO round 0's input)
+     - −279.5 (global routing); −92.1 (round 0's input)
+     - +0.026 (ff, round 0's input)
+     - 0
+     - 0 after detailed routing
+     - not read
+     - rc-19
+   * - rc-20
+     - rc-19's routed database, ECO stage at 811c26e (router stopped after 10 iterations), 10 threads
+     - ECO round 0, stopped on 240 routing violations
+     - +0.002 (after repair, on round 0's input parasitics)
+     - not read
+     - +0.026 (ff)
+     - 0
+     - 240
+     - not read
+     - rc-19

@@ -23,12 +23,13 @@ Release 1.2 has four RTL faults that main repairs (commit bfb28ba; flow notes, s
 freeze): a register request raised in the first cfg_clk edges of a core reset is acknowledged and
 lost; a stop and start after a pass that ended before step 0 lose the next run's first pass and set
 UPDATE_LATE; and a core or cfg reset asserted in mid-cycle can write a wrong SRAM word or carry out
-a register request that mixes two. **Main's RTL is not signed off**: its release candidate rc-17
-stopped in detailed routing on one violation at an SRAM pin (record rc-17), and rc-18, a clean
-clone of commit 0813557 moved to 5af8dff before its ECO stage, read **SIGNOFF FAIL** (record
-rc-18): setup −0.557 ns at ss through a clear arc from the sampled core reset, and 1,474 slew
-misses at the clock gates' test_mode pins. So there is no release 1.3, and release 1.2 stays the only signed-off layout,
-faults included.
+a register request that mixes two. **Main's RTL is not signed off**, so release 1.2 (commit
+f9bb347) stays the last signed-off layout, and it keeps these four faults. Main's release
+candidates: rc-17 stopped in detailed routing on one violation at an SRAM pin (record rc-17); rc-18
+read **SIGNOFF FAIL** (record rc-18), setup −0.557 ns at ss through a clear arc from the sampled
+core reset and 1,474 slew misses at the clock gates' test_mode pins; rc-19, a clean clone of
+commit 9b7a44e with a fix for each, was still in its ECO stage's first round when the
+session's landing time came, and did not finish (record rc-19).
 
 The flow on main, with the second revision of the core tree, reached SIGNOFF PASS on the frozen RTL
 in run rc-15 (record rc-15), in 4 h 10 min with its own checks. That run is no release, since its
@@ -83,20 +84,28 @@ hold margins do not cover that view's error.
 ## Open items
 
 - Main's RTL (commit bfb28ba) must be laid out and signed off, with the registers' clear and
-  preset arcs traced. Func mode's SDC sets `sta_preset_clear_arcs_enabled` (commit f9cd2be); on
-  rc-17's repaired RTL, laid out before that, the sampled core reset missed setup through those
-  arcs at 2,476 endpoints, by up to 4.39 ns at u_corr_even's din0[17] (run clear-sta-1, record
-  rc-17). With the arcs traced the flow holds test_mode at 0, and the fall of an asynchronously
-  asserting synchronizer's output at a clock edge is a false path, proved by `make
-  prove-reset-fall` (commit 5af8dff). Run rc-18 laid out main's RTL with these and read SIGNOFF FAIL, with 26
-  checks passed (record rc-18). Slack: 47 endpoints miss setup at ss in func mode, worst −0.557 ns
-  from u_rst_core_sampled/sync_q through u_update/hist_en[0]'s clear arc to a clock gate of
-  u_gate_update (`runs/rc-18/setup_ss.txt`). Electrical: the net of test_mode, which the flow now
-  holds at 0 and so leaves unrepaired, reaches the clock gates' SCE pins with up to 80.73 ns of
-  slew at ss (1,474 pins). Holding test_mode at 0 in the flow must be undone, and the reset pins'
-  paths through the synchronizers' test bypass kept out of the flow's repair another way. The next
-  candidate must run from one commit and start at the beginning of a session: rc-18 took 5 h
-  20 min to the end of the sign-off at 11 threads, about 4 hours of it in the ECO stage.
+  preset arcs traced in func mode (`sta_preset_clear_arcs_enabled`, commit f9cd2be) and the fall
+  of an asynchronously asserting synchronizer's output at a clock edge a false path, proved by
+  `make prove-reset-fall` (commit 5af8dff). Run rc-18 read SIGNOFF FAIL with 26 checks passed
+  (record rc-18): 47 endpoints missed setup at ss, worst −0.557 ns from u_rst_core_sampled/sync_q
+  through u_update/hist_en[0]'s clear arc and a chain of ten buffers on u_gate_update's enable
+  (`runs/rc-18/setup_ss.txt`), and the test_mode net, which the flow held at 0 and so left
+  unrepaired, reached the clock gates' SCE pins with up to 80.73 ns of slew. Since commit 9b7a44e
+  the clock gate clones' enable and test inputs come through buffer trees built with the clones,
+  and design repair runs with test_mode free while timing repair keeps it at 0. Run rc-19 laid out
+  that commit: placement +0.056 ns and the tree stage +0.101 ns at ss, 0 overflows, 0 routing
+  violations, no slew or capacitance miss at placement; on its routed database the worst path
+  through a clear arc read −1.160 ns at u_corr_even's din0[17] before the ECO stage
+  (`runs/rc-19/clear_arcs_route.txt`). It did not reach the sign-off (record rc-19). The next
+  candidate must run from one commit at the start of a session; rc-19 needed 1 h 10 min to the
+  routed database at 14 threads, and its ECO round 0 alone more than 4 hours.
+- The sampled core reset reaches u_regs' RESET_B pins through nine buffer levels, 5.5 ns from
+  sync_q at ss on rc-19's routed database; the clear-arc paths to the SRAM pins start from that tree
+  (record rc-19).
+- ECO round 0's routing is slow: in rc-19 its detailed routing of 1,952 repaired nets took about
+  2 h 15 min to reach 0 violations, and its antenna pass's routing more than an hour after that.
+  Stopping the router after 10 iterations and leaving the rest to the retries kept 240 violations
+  (run rc-20, record rc-19).
 - ECO round 0's rerouting loses setup that its repair gained. On rc-17's repaired RTL, replays of
   round 0 read −6.285 ns at ss on round 1's input with the earlier flow, and −0.899 ns with the
   antenna pass's corridors and the fallback to old guides (commits 123c54a and e2dc340, runs
