@@ -347,11 +347,15 @@ Manhattan length (pending row trunk_length).
 Routing check of the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's routing check does not see shorts with an SRAM's obstruction, which is a fault of the
-``signoff`` command. It read 0 on release 1.0's database, whose router report lists 6 met1 shorts
-with u_err0, and again with signoff 1.6d (runs routing-retry-1 to routing-retry-4). Its DRC reads
-the SRAM as a black box. The flow's stop on any violation in the router's report stands in for it,
-and ``make test-route-check`` shows that check rejecting release 1.0's report. The item is the
+The sign-off's routing check read 0 shorts on release 1.0's database, whose router report lists 6
+met1 shorts of net21856 with u_err0's obstruction, and again with signoff 1.6d (runs
+routing-retry-1 to routing-retry-4). Its DRC reads the SRAM as a black box. Tried again on
+2026-12-31, still with signoff 1.6d, the check does find a short of that kind when one is drawn: a
+20 um met1 wire on a new net, added inside u_err0 to rc-19's routed database, failed it as
+rules/Short/met1 at (1158.060, 983.360) um (run tool-short-1, ``signoff run --only routing``; the
+database is a scratch copy, not committed). Release 1.0's database no longer exists, so why its
+shorts went unseen is not known. The flow's stop on any violation in the router's report stands in,
+and ``make test-route-check`` shows that check rejecting release 1.0's report. The item stays the
 pending row routing_macro_shorts, a 'tool:' row.
 
 Margins

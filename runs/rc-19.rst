@@ -107,7 +107,10 @@ capacitance misses and 930 antenna nets. rc-19's first attempt stopped on DRT-12
 u_lane2_fifo/word_q[5]'s RESET_B after 1,013 s, and the stage ran the round again with that cell
 freed. The second attempt repaired setup to +0.002 ns on the input's parasitics, with 601 slew and
 14 capacitance misses left, touched 1,952 nets, routed 338 nets with slew misses afresh and gave
-24 nets their old guides back.
+24 nets their old guides back. No clock gate's SCE pin is among the 601 slew misses left after the
+repair (in rc-18 all 1,474 of the sign-off's were), but 9 are on the test input tree's upper nets,
+worst clock_gate_test_0_75/A at 2.88 ns against 0.75 ns (``12_eco_0_electrical.rpt``); those nets
+run across the die, and the buffering rounds, which cut long routed nets, were not reached.
 
 Its detailed routing then ran with the router's default of 64 iterations. The router's report went
 from 23,247 violations after the first iteration to 108 after the fourteenth, rose to 257 and 223
@@ -134,3 +137,17 @@ At 08:20 UTC the antenna pass's detailed routing, begun at 07:17, had run 11 ite
 violations after the first, 491 after the eleventh. Rounds 1 to 5, the sign-off and the own checks
 were still to run; in rc-18 they took about 2 h 30 min after round 0. The session's landing time
 stops the run before that, and this checkout keeps no database of it.
+
+Routing check, run tool-short-1
+-------------------------------
+
+The pending row routing_macro_shorts says that the sign-off's routing check read 0 shorts on
+release 1.0's database, whose router report lists 6 met1 shorts with u_err0's obstruction. To try
+the row again, a scratch OpenROAD script added a new net, probe_short_net, with a 20 um met1 wire
+from (1148.060, 983.360) um eastward inside u_err0, to a copy of rc-19's routed database, and
+``signoff run signoff/marlin_sle.toml --only routing`` (signoff 1.6d, 402 s) read it as its final
+database. The check failed with one marker, that wire's short with u_err0
+(``runs/rc-19/tool_short_routing.txt``); the rest of rc-19's routed database gave none. So the
+check sees a short with an SRAM's obstruction when one is drawn. Release 1.0's database no longer
+exists, and why its shorts went unseen is not known; the row stays open.
+

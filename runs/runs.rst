@@ -911,3 +911,13 @@ readings on routed databases before it are low; sign-off's are not affected.
      - 240
      - not read
      - rc-19
+   * - tool-short-1
+     - rc-19's routed database with a 20 um met1 wire drawn inside u_err0, signoff 1.6d, ``--only routing``
+     - sign-off's routing check alone
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1, the drawn short (rules/Short/met1 with u_err0)
+     - not read
+     - rc-19

@@ -102,6 +102,9 @@ hold margins do not cover that view's error.
 - The sampled core reset reaches u_regs' RESET_B pins through nine buffer levels, 5.5 ns from
   sync_q at ss on rc-19's routed database; the clear-arc paths to the SRAM pins start from that tree
   (record rc-19).
+- The clock gates' test input tree has upper nets across the die: after rc-19's ECO round 0
+  repair, 9 pins on them still missed the slew limit (worst 2.88 ns against 0.75 ns), though no
+  clock gate's SCE pin did; the buffering rounds that cut such nets were not reached (record rc-19).
 - ECO round 0's routing is slow: in rc-19 its detailed routing of 1,952 repaired nets took about
   2 h 15 min to reach 0 violations, and its antenna pass's routing more than an hour after that.
   Stopping the router after 10 iterations and leaving the rest to the retries kept 240 violations
@@ -119,10 +122,12 @@ hold margins do not cover that view's error.
 - Gray pointer buses: lane1's read bus spreads 1.072 ns early/late at ss on rc-15 against 1.0 ns,
   because bit 5 takes 1.624 ns from its launching register's clock pin against about 0.96 ns for
   the others (row gray_bus_spread). The other buses are within 0.882 ns.
-- The sign-off's routing check does not see shorts with an SRAM's obstruction. This is a fault of
-  the `signoff` command, listed as the 'tool:' row routing_macro_shorts; the flow stops on any
-  violation in the router's own report instead (`make test-route-check`). signoff is still 1.6d
-  on 2026-12-30, and no database with such shorts is left, so the row was not tried again.
+- The sign-off's routing check read 0 shorts on release 1.0's database, whose router report lists
+  6 met1 shorts with u_err0's obstruction: the 'tool:' row routing_macro_shorts, and the flow stops
+  on any violation in the router's own report instead (`make test-route-check`). Tried again on
+  2026-12-31 with signoff 1.6d, the check failed a 20 um met1 wire drawn inside u_err0 on rc-19's
+  routed database (run tool-short-1), so it sees such a short when drawn; release 1.0's database is
+  gone, and why its shorts went unseen is not known, so the row stays open.
 - Margins are thin: setup +0.018 ns (release 1.2) and +0.063 ns (rc-15) at ss, hold +0.027 ns at
   ff in both, on the SRAM's typical-only view.
 
