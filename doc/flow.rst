@@ -246,6 +246,9 @@ The release flow places timing-driven, which takes about 20 minutes on 8 threads
    * - aace005
      - clean clone, empty HOME, 2 threads each (``CI_THREADS=2``), beside run rc-19 at 14 threads
      - 16 min 41 s
+   * - ad02975
+     - clean clone, empty HOME, 3 threads each, beside run rc-19 at 14 threads
+     - 13 min 45 s
 
 RTL freeze
 ----------

@@ -133,8 +133,8 @@ stopped after 5,993 s. Commit 5fd2017 takes the cap back out.
 State of rc-19 at the stop
 --------------------------
 
-At 08:20 UTC the antenna pass's detailed routing, begun at 07:17, had run 11 iterations: 25,989
-violations after the first, 491 after the eleventh. Rounds 1 to 5, the sign-off and the own checks
+At 08:35 UTC the antenna pass's detailed routing, begun at 07:17, had run 12 iterations: 25,989
+violations after the first, 424 after the twelfth. Rounds 1 to 5, the sign-off and the own checks
 were still to run; in rc-18 they took about 2 h 30 min after round 0. The session's landing time
 stops the run before that, and this checkout keeps no database of it.
 
