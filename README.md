@@ -105,10 +105,10 @@ hold margins do not cover that view's error.
 - The clock gates' test input tree has upper nets across the die: after rc-19's ECO round 0
   repair, 9 pins on them still missed the slew limit (worst 2.88 ns against 0.75 ns), though no
   clock gate's SCE pin did; the buffering rounds that cut such nets were not reached (record rc-19).
-- ECO round 0's routing is slow: in rc-19 its detailed routing of 1,952 repaired nets took about
-  2 h 15 min to reach 0 violations, and its antenna pass's routing had 424 violations left after 1 h 18 min when the session stopped.
-  Stopping the router after 10 iterations and leaving the rest to the retries kept 240 violations
-  (run rc-20, record rc-19).
+- ECO round 0's routing is slow: in rc-19 its detailed routing of 1,952 repaired nets took about 2 h
+  15 min to reach 0 violations, and its antenna pass's routing had 424 violations left after 1 h 18
+  min when the session stopped. Stopping the router after 10 iterations and leaving the rest to the
+  retries kept 240 violations (run rc-20, record rc-19).
 - ECO round 0's rerouting loses setup that its repair gained. On rc-17's repaired RTL, replays of
   round 0 read −6.285 ns at ss on round 1's input with the earlier flow, and −0.899 ns with the
   antenna pass's corridors and the fallback to old guides (commits 123c54a and e2dc340, runs
