@@ -98,7 +98,7 @@ hold margins do not cover that view's error.
   through a clear arc read −1.160 ns at u_corr_even's din0[17] before the ECO stage
   (`runs/rc-19/clear_arcs_route.txt`). It did not reach the sign-off (record rc-19). The next
   candidate must run from one commit at the start of a session; rc-19 needed 1 h 10 min to the
-  routed database at 14 threads, and its ECO round 0 alone more than 4 hours.
+  routed database at 14 threads, and its ECO round 0 ran for nearly 4 hours without finishing.
 - The sampled core reset reaches u_regs' RESET_B pins through nine buffer levels, 5.5 ns from
   sync_q at ss on rc-19's routed database; the clear-arc paths to the SRAM pins start from that tree
   (record rc-19).
