@@ -350,7 +350,7 @@ $(BUILD)/9_clocks.odb: $(BUILD)/9_cts.odb flow/clock_route.tcl flow/reroute.tcl 
 	$(call run_stage,9_clocks_route,env CLOCK_PASS=route $(RUN_OPENROAD) flow/clock_route.tcl)
 	$(call run_stage,9_clocks_load,env CLOCK_PASS=load $(RUN_OPENROAD) flow/clock_route.tcl)
 
-$(BUILD)/10_groute.odb: $(BUILD)/9_clocks.odb flow/global_route.tcl flow/front_end.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
+$(BUILD)/10_groute.odb: $(BUILD)/9_clocks.odb flow/global_route.tcl flow/front_end.tcl flow/reroute.tcl $(SETTINGS) $(BACK_END) $(SDC) $(SRAM_VIEWS)
 	$(call run_stage,10_groute,$(RUN_OPENROAD) flow/global_route.tcl)
 
 # Trunk nets against their Manhattan length, as routed ahead of global routing and on the final

@@ -77,8 +77,10 @@ clock gates' test inputs were left at up to 80.73 ns against 0.75 ns (record rc-
    * - ``make global_route``
      - The core tree's nets down to the mids are routed alone, global and detailed, and read back
        with their paths FIXED (``flow/clock_route.tcl``), so that the signal route leaves them as
-       they are. Then global routing with 50 extra iterations against overflow, and antenna jumpers
-       on the guides. Antenna repair waits for the ECO round's extracted parasitics.
+       they are. Then global routing with 50 extra iterations against overflow; design, setup and
+       hold repair on global-route parasitics, with the cells on the fixed clock wires held and the
+       unchanged cells locked at legalization; incremental global routing of the nets that moved;
+       and antenna jumpers on the guides (record rc-21).
    * - ``make detail_route``
      - Detailed routing on met1 to met4 (``flow/detail_route.tcl``), with at least 5 access points a
        pin (record rc-17). Where the router's report lists violations, the nets that it names are

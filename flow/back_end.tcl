@@ -54,10 +54,10 @@ set balance_passes 3
 
 
 # Routing: global-route capacity adjustments on met1 to met4 (the lower layers lose more capacity
-# to cell pins and the met1 rails), and the hold margin of repair on global-route parasitics. With
-# the core tree's nets routed first, 0.35 and 0.3 on met1 and met2 and 50 extra iterations ended
-# global routing with no overflow; 0.45 and 0.35 with 20 left 78 (record tree-6, runs tree-6d and
-# groute-3).
+# to cell pins and the met1 rails), and the hold margin of repair on global-route parasitics
+# (flow/global_route.tcl). With the core tree's nets routed first, 0.35 and 0.3 on met1 and met2
+# and 50 extra iterations ended global routing with no overflow; 0.45 and 0.35 with 20 left 78
+# (record tree-6, runs tree-6d and groute-3).
 set route_adjustments {met1 0.35 met2 0.3 met3 0.1 met4 0.1}
 # On a routed database the wires already hold their pin access, so the ECO rounds' incremental
 # global routing reserves less. With the values above, a replay of rc-3's second round saw

@@ -2,6 +2,7 @@
 # antenna repair on the routing guides
 source flow/settings.tcl
 source flow/back_end.tcl
+source flow/reroute.tcl
 set_thread_count $::env(THREADS)
 
 read_db $build/9_clocks.odb
@@ -38,10 +39,59 @@ foreach corner $corners {
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Design and timing repair wait for the ECO stage's extracted parasitics. With overflow left, every
-# net that repair changes on global-route parasitics goes back through the router's congestion
-# iterations (updateDirtyRoutes), and neither design repair (20 minutes) nor setup repair (8
-# minutes on its first move) came near an end (run closure-1).
+# Slew, capacitance, setup and hold repair on global-route parasitics, so that detailed routing
+# routes the repaired design once. Left to the ECO stage, rc-19's routed database read -1.985 ns at
+# global routing and -2.267 ns once extracted, with 1,559 slew misses; ECO round 0 repaired it but
+# then routed 1,952 touched nets for over two hours (record rc-19). Run closure-1 dropped this step
+# because each net that repair changed went back through the router's congestion iterations, with
+# overflow left there; global routing now ends with none (rc-19). Cells with a pin on a fixed clock
+# wire keep their size and place, since the wire ends at their pins. New and resized cells move at
+# legalization, the rest is locked, and incremental global routing routes the nets that moved.
+proc stage_time {label} {
+    global stage_start
+    puts [format "global-route repair, %s: %.0f s" $label [expr {[clock seconds] - $stage_start}]]
+}
+set stage_start [clock seconds]
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $clock_wired [$net getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+            break
+        }
+    }
+}
+puts "cells held at the fixed clock wires: [llength $held]"
+set masters [inst_masters]
+repair_design_free -slew_margin $slew_margin -cap_margin $cap_margin
+stage_time "design repair"
+repair_timing -setup -setup_margin $setup_margin
+stage_time "setup repair"
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
+stage_time "hold repair"
+foreach inst $held { $inst setDoNotTouch 0 }
+global_route -start_incremental
+join_front_end
+# No padding round the moving cells here, unlike the ECO rounds (pad_moving): with the fence's
+# group in place, legalization of 1,594 padded cells crashed in its padding check (signal 11 in
+# PlacementDRC::checkPadding under placeGroups, run rc-21's first try). Detailed routing after this
+# stage routes every net afresh.
+set locked [lock_unchanged $masters]
+legalize -max_displacement $eco_displacement
+unlock $locked
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/10_groute_congestion_repair.rpt
+stage_time "legalization and incremental routing"
+estimate_parasitics -global_routing
+foreach corner $corners {
+    puts [format "after repair on global-route parasitics, corner %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+puts "after repair on global-route parasitics: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+
 sta::redirect_file_begin $build/10_groute.rpt
 report_design_area
 foreach corner $corners {
