@@ -74,12 +74,15 @@ repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 stage_time "hold repair"
 foreach inst $held { $inst setDoNotTouch 0 }
 global_route -start_incremental
-join_front_end
-# No padding round the moving cells here, unlike the ECO rounds (pad_moving): with the fence's
-# group in place, legalization of 1,594 padded cells crashed in its padding check (signal 11 in
-# PlacementDRC::checkPadding under placeGroups, run rc-21's first try). Detailed routing after this
-# stage routes every net afresh.
+# The fence has placed the front end, and new and resized cells are legalized next to their pins,
+# inside it or out, each a site clear of its neighbours (pad_moving), as in the ECO rounds. Without
+# the padding, detailed routing of rc-21 still had 1,509 violations after its sixth iteration, most
+# of them met1 and met2 shorts, where rc-19's ended clean in 1,087 s; with the fence's group in
+# place, legalization of the padded cells crashed in its padding check (signal 11 in
+# PlacementDRC::checkPadding under placeGroups, rc-21's first try).
+release_front_end
 set locked [lock_unchanged $masters]
+puts "global-route repair: [pad_moving] new and resized cells padded"
 legalize -max_displacement $eco_displacement
 unlock $locked
 check_placement -verbose
