@@ -401,7 +401,7 @@ gds: $(BUILD)/final.gds
 $(BUILD)/11_route_drt.odb: $(BUILD)/10_groute.odb flow/detail_route.tcl $(SETTINGS) $(BACK_END)
 	$(call run_stage,11_route,$(RUN_OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl flow/reroute.tcl $(SETTINGS) $(BACK_END)
+$(BUILD)/11_route.odb: $(BUILD)/11_route_drt.odb flow/antenna.tcl flow/reroute.tcl flow/diodes.tcl flow/front_end.tcl flow/route_buffers.tcl $(SETTINGS) $(BACK_END)
 	$(call run_stage,11_antenna,$(RUN_OPENROAD) flow/antenna.tcl)
 
 # Two ECO rounds, then twice a buffering round and a sizing round (the second buffering round also

@@ -78,14 +78,18 @@ clock gates' test inputs were left at up to 80.73 ns against 0.75 ns (record rc-
      - The core tree's nets down to the mids are routed alone, global and detailed, and read back
        with their paths FIXED (``flow/clock_route.tcl``), so that the signal route leaves them as
        they are. Then global routing with 50 extra iterations against overflow; design, setup and
-       hold repair on global-route parasitics, with the cells on the fixed clock wires held and the
-       unchanged cells locked at legalization; incremental global routing of the nets that moved;
-       and antenna jumpers on the guides (record rc-21).
+       hold repair on global-route parasitics, with the cells on the fixed clock wires held, the
+       front-end fence released, the unchanged cells locked and the new and resized ones padded a
+       site each side at legalization; incremental global routing of the nets that moved; and
+       antenna jumpers on the guides (record rc-21).
    * - ``make detail_route``
      - Detailed routing on met1 to met4 (``flow/detail_route.tcl``), with at least 5 access points a
        pin (record rc-17). Where the router's report lists violations, the nets that it names are
        routed afresh and their neighbours again, up to twice, as in the ECO rounds; a violation left
-       after that stops the stage. ``flow/antenna.tcl`` runs no diode round in the release flow.
+       after that stops the stage. Then ``flow/antenna.tcl`` puts one diode at each pin that the
+       antenna check names (``flow/diodes.tcl``), legalizes the diodes with every other cell
+       locked, and routes the nets that they join again from fresh guides, as an ECO round does
+       but without corridors over the old wire (record rc-21). No run has reached this stage yet.
    * - ``make eco``
      - The six ECO rounds on the routed database, described below.
    * - ``make finish gds``

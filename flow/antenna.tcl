@@ -1,6 +1,15 @@
-# Antenna repair on the routed database: violations get diodes, the diodes are legalized with the
-# front end's fence joined and room to move, and the touched nets routed again, in up to
-# antenna_rounds rounds
+# Antenna diodes on the routed database: one diode at each pin that check_antennas names
+# (flow/diodes.tcl), legalized a site clear of its neighbours with every other cell locked, and the
+# nets that the diodes join routed again, as in an ECO round but with fresh guides in place of
+# corridors over the old wire.
+#
+# In rc-19 the routed database had 930 antenna nets, and ECO round 0's antenna pass routed 888 of
+# them again inside corridors over their old wire: 25,989 violations after the first iteration and
+# 424 after the twelfth, 1 h 18 min later (record rc-19). With fresh guides, the same kind of pass
+# on closure-2's routed design ended clean in 24.5 minutes at 4 threads (run antenna-1). A net that
+# incremental global routing sends more than 1 mm beyond its pins' box gets its old guides back
+# (use_fallbacks in flow/reroute.tcl, guide_corridors in flow/route_buffers.tcl), as in every ECO
+# round.
 source flow/settings.tcl
 source flow/back_end.tcl
 set_thread_count $::env(THREADS)
@@ -9,24 +18,35 @@ read_db $build/11_route_drt.odb
 pad_masters
 source flow/front_end.tcl
 source flow/reroute.tcl
+source flow/diodes.tcl
+source flow/route_buffers.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustments {
+# On a routed database the wires hold their pin access already, as in the ECO rounds
+foreach {layer adjustment} $eco_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-    set violations [check_antennas -report_file $build/11_antenna_$round.rpt]
-    puts "antenna check, round $round: $violations nets"
-    if {$violations == 0} break
+set violations [check_antennas -report_file $build/11_antenna_before.rpt]
+puts "antenna check after detailed routing: $violations nets"
+if {$violations > 0} {
+    # The fence has placed the front end; diodes go next to their pins, inside it or out
+    release_front_end
+    global_route -start_incremental
     set before [net_signatures]
-    set locked [lock_placed]
-    repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
-    join_front_end
+    set masters [inst_masters]
+    lassign [place_diodes $build/11_antenna_before.rpt $antenna_margin ANTENNA_ROUTE] placed uncured
+    puts "antenna diodes: $placed, [llength $uncured] pins that one diode does not cure"
+    set locked [lock_unchanged $masters]
+    puts "antenna diodes: [pad_moving] cells padded"
     legalize -max_displacement $eco_displacement
     unlock $locked
     check_placement -verbose
-    puts "antenna round $round: [destroy_touched $before] nets touched"
-    detailed_route -output_drc $build/11_route_drc_$round.rpt -verbose 1
+    puts "antenna diodes: [keep_fallbacks $before] nets keep their guides as fallbacks"
+    puts "antenna diodes: [destroy_touched $before] nets touched"
+    global_route -end_incremental -allow_congestion
+    puts "antenna diodes: [use_fallbacks] nets sent more than 1 mm beyond their pins go back to their old guides"
+    puts "antenna diodes: [guide_corridors] nets routed in their old guides"
+    route_eco $build/11_antenna_drc.rpt $build/11_antenna.log $build/11_antenna_no_access.txt
 }
 set violations [check_antennas -report_file $build/11_antenna_final.rpt]
 puts "antenna check: $violations nets"

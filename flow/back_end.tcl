@@ -69,11 +69,9 @@ set route_hold_margin 0.05
 # Extra global-routing iterations against overflow
 set route_iterations 50
 
-# Antenna repair: jumpers on the guides after global routing, diodes after detailed routing
-# (flow/antenna.tcl) in up to antenna_rounds rounds, and again in each ECO round; the margin in
-# percent on the rule's ratio. The ECO rounds add the diodes on extracted parasitics, so the stage
-# after detailed routing runs no round in the release flow.
-set antenna_rounds 0
+# Antenna repair: jumpers on the guides after global routing, one diode at each failing pin after
+# detailed routing (flow/antenna.tcl), and again in each ECO round; the margin in percent on the
+# rule's ratio
 set antenna_margin 10
 # Diodes in each ECO round, in up to eco_antenna_passes passes of diodes and routing. repair_antennas
 # sizes its diodes to the ratio: on closure-1 a pass put 3,736 of them on 842 nets, and detailed
