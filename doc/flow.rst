@@ -414,7 +414,9 @@ repaired nets went from 23,247 violations after its first iteration to 108 after
 rose to 257 and 223 on the way, and reached 0 at 07:17 UTC, about 2 h 15 min after the routing
 began at 05:03, with 10 to 13 minutes an iteration and about one core busy late on. Stopped after 10
 iterations and left to the retries (run rc-20), the same routing kept 240 violations and the round
-stopped (record rc-19).
+stopped (record rc-19). Since commit e58e5ce that repair runs at global routing instead, so that detailed routing
+routes the repaired design once (record rc-21); no run has yet shown how much ECO round 0 then has
+left to do.
 Every ECO routing logs how many nets are left more than 1 mm beyond their pins, and every read of
 extracted parasitics fails if a routed net with loads is left bare (``require_annotation`` in
 ``flow/settings.tcl``, record rc-12).

@@ -921,3 +921,23 @@ readings on routed databases before it are low; sign-off's are not affected.
      - 1, the drawn short (rules/Short/met1 with u_err0)
      - not read
      - rc-19
+   * - rc-21
+     - bfb28ba (clean clone of c39b8e6; global-route stage of e58e5ce from the tree stage's database), 14 threads
+     - detailed routing, stopped after 10 iterations without converging
+     - −0.037 (after repair on global-route parasitics)
+     - −0.043 (the same)
+     - +0.053 (ff, the same)
+     - 0
+     - 1,010 after iteration 9
+     - not read
+     - rc-21
+   * - rc-21b
+     - rc-21's build up to the tree stage, global-route stage of 7ebccd8, 8 threads
+     - detailed routing, in iteration 3 when the session's landing time stopped it
+     - −0.004 (after repair on global-route parasitics)
+     - −0.004 (the same)
+     - +0.053 (ff, the same)
+     - 0
+     - 15,908 after iteration 2
+     - not read
+     - rc-21

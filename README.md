@@ -29,7 +29,8 @@ candidates: rc-17 stopped in detailed routing on one violation at an SRAM pin (r
 read **SIGNOFF FAIL** (record rc-18), setup −0.557 ns at ss through a clear arc from the sampled
 core reset and 1,474 slew misses at the clock gates' test_mode pins; rc-19, a clean clone of
 commit 9b7a44e with a fix for each, was still in its ECO stage's first round when the
-session's landing time came, and did not finish (record rc-19).
+session's landing time came, and did not finish (record rc-19); rc-21 and rc-21b, with the repair
+moved to global routing, stopped in detailed routing (record rc-21).
 
 The flow on main, with the second revision of the core tree, reached SIGNOFF PASS on the frozen RTL
 in run rc-15 (record rc-15), in 4 h 10 min with its own checks. That run is no release, since its
@@ -98,17 +99,25 @@ hold margins do not cover that view's error.
   through a clear arc read −1.160 ns at u_corr_even's din0[17] before the ECO stage
   (`runs/rc-19/clear_arcs_route.txt`). It did not reach the sign-off (record rc-19). The next
   candidate must run from one commit at the start of a session; rc-19 needed 1 h 10 min to the
-  routed database at 14 threads, and its ECO round 0 ran for nearly 4 hours without finishing.
+  routed database at 14 threads, and its ECO round 0 ran for nearly 4 hours without finishing. On
+  rc-21's machine the stages up to the tree took 1 h 17 min, against about 47 min in rc-19.
 - The sampled core reset reaches u_regs' RESET_B pins through nine buffer levels, 5.5 ns from
   sync_q at ss on rc-19's routed database; the clear-arc paths to the SRAM pins start from that tree
   (record rc-19).
 - The clock gates' test input tree has upper nets across the die: after rc-19's ECO round 0
   repair, 9 pins on them still missed the slew limit (worst 2.88 ns against 0.75 ns), though no
   clock gate's SCE pin did; the buffering rounds that cut such nets were not reached (record rc-19).
-- ECO round 0's routing is slow: in rc-19 its detailed routing of 1,952 repaired nets took about 2 h
-  15 min to reach 0 violations, and its antenna pass's routing had 424 violations left after 1 h 18
-  min when the session stopped. Stopping the router after 10 iterations and leaving the rest to the
-  retries kept 240 violations (run rc-20, record rc-19).
+- ECO round 0's routing was slow: in rc-19 its detailed routing of 1,952 repaired nets took about
+  2 h 15 min to reach 0 violations, and its antenna pass's routing had 424 violations left after
+  1 h 18 min when the session stopped (record rc-19). The repair now runs at global routing
+  (commits e58e5ce and 7ebccd8) and the diodes at the antenna stage (commit 03cb7e2). Run rc-21
+  read −0.037 ns at ss and 11 slew misses after that repair, against −1.985 ns and 855 slew
+  violations before it, but its detailed routing did not converge: 1,010 violations after ten
+  iterations (2 h 8 min), where rc-19's ended clean in 1,087 s. Run rc-21b, with the moving cells
+  padded, had 15,908 violations after three iterations, against rc-21's 16,837, when the session's
+  landing time came (record rc-21). Where the violations lie was not read, and the antenna stage
+  has not run yet. So main's flow has not yet routed the repaired design clean; the last commit
+  whose flow did is c39b8e6 (rc-19, up to ECO round 0).
 - ECO round 0's rerouting loses setup that its repair gained. On rc-17's repaired RTL, replays of
   round 0 read −6.285 ns at ss on round 1's input with the earlier flow, and −0.899 ns with the
   antenna pass's corridors and the fallback to old guides (commits 123c54a and e2dc340, runs
