@@ -9,11 +9,11 @@ rc-21 is a clean clone of commit c39b8e6 with an empty build folder, at 14 threa
 14:58 UTC on 2026-12-31 with ``make build/marlin_sle/9_clocks.odb THREADS=14``. At 16:31 a
 global-route stage with repair was copied into the clone as an uncommitted change, and ``make
 build/marlin_sle/11_route.odb THREADS=14`` went on from the tree stage's database; that first try
-crashed (below), and at 17:21 the stage of commit e58e5ce ran in its place. The stages up to the
+crashed (below), and at 17:21 the stage that commit e58e5ce then took in ran in its place. The stages up to the
 tree read the same inputs as at commit e58e5ce, except for a comment in ``flow/back_end.tcl``.
 
 rc-21b is a copy of rc-21's build up to the tree stage, started at 18:54 with the global-route
-stage of commit 7ebccd8, at 8 threads.
+stage that commit 7ebccd8 then took in, at 8 threads.
 
 This machine ran slower than rc-19's: global placement took 1,336 s against 913 s, placement
 1,064 s against 612 s, the tree's first pass 623 s against 346 s and its second pass 888 s against
