@@ -80,8 +80,8 @@ rc-21b. The router's count after each iteration:
      - stopped at 19:56 in iteration 10, after 2 h 8 min; iterations 5 to 9 took 7 to 16 minutes
        each with one or two cores busy
    * - rc-21b
-     - 46,428, 20,316, 15,908
-     - in iteration 3 at 20:10, when this record was written; the session's stop ends it
+     - 46,428, 20,316, 15,908, 2,050
+     - in iteration 4 at 20:28, when this record was written; the session's stop ends it
 
 rc-19's detailed routing of the unrepaired design ended with no violation in 1,087 s on a faster
 machine. rc-21's did not converge: the count stood at about 1,000 from iteration 7 on, and the
@@ -90,7 +90,8 @@ places, is written only at the end, so where those violations lie was not read. 
 design holds 1,594 new or resized cells legalized beside locked neighbours, with no site between
 them in rc-21; rc-21b pads them as the ECO rounds do, whose padding came from a DRT-1231 at a new
 cell that abutted an unchanged one (``pad_moving`` in ``flow/reroute.tcl``). Over its first three
-iterations rc-21b's counts stay within 6% of rc-21's, so the padding has not shown a gain there.
+iterations rc-21b's counts stay within 6% of rc-21's; after the fourth it has 2,050 against rc-21's
+5,003. Whether it converges was not seen.
 
 Why the repaired design routes so much worse is the open question. The next step is to read where
 the violations lie: a detailed routing of rc-21b's global-route database stopped after a few

@@ -933,11 +933,11 @@ readings on routed databases before it are low; sign-off's are not affected.
      - rc-21
    * - rc-21b
      - rc-21's build up to the tree stage, global-route stage of 7ebccd8, 8 threads
-     - detailed routing, in iteration 3 when the session's landing time stopped it
+     - detailed routing, in iteration 4 when the session's landing time came
      - −0.004 (after repair on global-route parasitics)
      - −0.004 (the same)
      - +0.053 (ff, the same)
      - 0
-     - 15,908 after iteration 2
+     - 2,050 after iteration 3
      - not read
      - rc-21

@@ -114,7 +114,7 @@ hold margins do not cover that view's error.
   read −0.037 ns at ss and 11 slew misses after that repair, against −1.985 ns and 855 slew
   violations before it, but its detailed routing did not converge: 1,010 violations after ten
   iterations (2 h 8 min), where rc-19's ended clean in 1,087 s. Run rc-21b, with the moving cells
-  padded, had 15,908 violations after three iterations, against rc-21's 16,837, when the session's
+  padded, had 2,050 violations after four iterations, against rc-21's 5,003, when the session's
   landing time came (record rc-21). Where the violations lie was not read, and the antenna stage
   has not run yet. So main's flow has not yet routed the repaired design clean; the last commit
   whose flow did is c39b8e6 (rc-19, up to ECO round 0).
